@@ -1,0 +1,293 @@
+Daetra-SLB design specification
+===============================
+
+Daetra-SLB is the TCP session-consistent load balancer of one 400 GbE port. It is a
+flat block on ASAP7 with about 50,000 cells and 11 SRAM macros, implemented at
+1.08 GHz (A-step, 925.9 ps) and raised to 1.125 GHz (B-step, 888.8 ps) by timing ECO
+on the routed A-step database. The RTL is pipelined for the B-step period. What is seen
+at the ports and registers, including every decision rule, the hash, the cookie and the
+register map, is in the interface document; this document gives the organisation that
+implements it.
+
+The block decides one descriptor a cycle, 1.125 G/s at the B-step. A 400 GbE port
+carries at most 595 M minimum frames a second, so about half of the cycles are left
+for install writes, releases and control.
+
+Pipeline
+--------
+
+Every descriptor takes the same eight-stage path. Stage ``Sk`` names the register
+loaded at the end of the logic of that stage; a descriptor accepted in cycle ``n - 1``
+is in register ``Sk`` in cycle ``n + k``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Stage
+     - Logic that loads the register
+     - Place
+   * - S0
+     - ingress register slice; registered ``desc_tready``
+     - north edge
+   * - S1
+     - flow hash partial parities; cookie inputs (``ack_number - 1``, slot window,
+       secret by slot) and the key load
+     - north band
+   * - S2
+     - flow hash done (bank, bucket, tag, hazard tag, map index); bank and map address
+       registers; cookie round 1
+     - north band, above each channel
+   * - S3
+     - SRAM read of the bank and the active map (the SRAMs sample the S2 address);
+       cookie round 2
+     - macro row; cookie in the north band
+   * - S4
+     - bank read data selected in each channel and merged by an AND-OR chain toward the
+       centre; map lane select; cookie round 3
+     - south band; cookie in the north band
+   * - S5
+     - written-bucket forwarding from the write queue; four-way tag compare; hazard tag
+       against every held entry; cookie round 4, fold and check
+     - south band, centre; cookie in the north band
+   * - S6
+     - merge of the write built in the previous cycle; hazard tag against the entry
+       allocated in the previous cycle; decision; victim way; table write; hazard
+       allocation; park
+     - south band, centre
+   * - S7
+     - decision FIFO, releases, output register driving ``dec_``
+     - south edge
+
+A descriptor that is not parked reaches the output register eight cycles after it
+was on the north pins. The plan's limit is nine.
+
+The cookie is computed for every descriptor, so that its result reaches S6 in step
+with the table's. Each stage holds at most one 32-bit adder in series; a 32-bit prefix
+adder takes about 350 ps in LVT at the slow corner, which leaves about 450 ps of a
+888.8 ps cycle for the rotation, the XORs, the register and the margins. Only the 32-bit
+cookie and its check bit cross the macro row into S6.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Unit
+     - Instance
+     - Contents
+   * - ingress
+     - ``u_ingress``
+     - S0 register, ``desc_tready`` register and its stall conditions
+   * - flow hash
+     - ``u_hash``
+     - Toeplitz hash in two stages, S1 and S2 registers, sideband pipeline to S2
+   * - cookie
+     - ``u_cookie``
+     - slot, secrets and their staging; the MAC pipeline S1 to S5; check
+   * - table
+     - ``u_table``
+     - eight bank wrappers, bank addressing, write selection per channel, read merge
+       into the S4 register, the sweep after reset
+   * - engine map
+     - ``u_map``
+     - two map wrappers, active map bit, shadow writes, lane select into S4
+   * - compare
+     - ``u_compare``
+     - S5 forwarding and tag compare, S6 merge of the newest write, way choice
+   * - hazard
+     - ``u_hazard``
+     - ``PARK_DEPTH`` hazard entries with their match, allocation, written flags and
+       park counts
+   * - install
+     - ``u_install``
+     - the 16-entry write queue with replacement of older words of a bucket, drain
+       selection, kept words and the starvation timer
+   * - park
+     - ``u_park``
+     - park ring in the 64x28 store, its side registers, the four-record read-ahead
+       FIFO, release selection and the release timer
+   * - decision
+     - ``u_decision``
+     - S6 decision logic and register, S7 FIFO and output register, event pulses
+   * - pass-through
+     - ``u_passthrough``
+     - two 580-bit register stages
+   * - control
+     - ``u_control``
+     - APB4 registers, command handshake, reset crossings, counters
+
+Connection table
+----------------
+
+Each of the eight banks is a 256x256 single-ported SRAM, one bucket of four 64-bit
+entries a word. Way ``w`` holds bits ``64w+63:64w``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry bits
+     - Field
+   * - 47:0
+     - tag
+   * - 55:48
+     - engine
+   * - 57:56
+     - state: 0 free, 1 open, 2 closing, 3 unused (treated as free)
+   * - 62:58
+     - age: the epoch of the last write
+   * - 63
+     - in way 0, the bucket's overflow mark; written as 0 in ways 1 to 3 and ignored
+
+A bank is either read by a lookup or written by the write queue in a cycle. The lookup
+always wins, because a descriptor never waits. Each write covers the whole bucket, since
+the macros have no write mask.
+
+The two banks of a channel share one write-data bus. The channels are map 0 with bank 0,
+banks 1 and 2, banks 3 and 4, banks 5 and 6, and bank 7 with map 1, so at most one write
+per channel and five per cycle can happen.
+
+After ``rst_n`` is released the table is swept: every bucket of every bank is written
+with zeros, 256 cycles with all banks in parallel, while ``desc_tready`` stays low.
+
+Write queue
+-----------
+
+The write queue holds up to 16 whole-bucket words with their bank and bucket. S6 builds
+a word from its merged bucket word (see `Forwarding`_) with its own change, and enters
+it into the queue at the end of the cycle. A new word of a bucket replaces any older
+word of that bucket in the queue, because it already contains it. The queue therefore
+holds at most one word a bucket, and its words can be written in any order.
+
+In each cycle each channel writes the oldest pending word of its banks whose bank is not
+read in that cycle. A word stays in the queue, marked written, for one cycle after its
+write, because a lookup that read the bank one cycle before the write reaches S5 in that
+cycle. It is then freed.
+
+Every descriptor can write, because the descriptor carries no payload length and any
+hit can refresh its entry's age, so the credit rule counts every descriptor in flight
+against the queue. When a pending word has waited 16 cycles, ``desc_tready`` falls for
+one cycle, which frees its bank seven cycles later.
+
+Forwarding
+----------
+
+In S5 a lookup takes the queue's word for its bucket, pending or written in the
+previous cycle, in place of the SRAM's. This covers every write built before the
+lookup's S5 cycle that its SRAM read did not see:
+
+* a word written two or more cycles after the read is still pending;
+* a word written in the cycle after the read is kept for exactly that cycle;
+* a write in the same cycle as the read cannot happen on the same bank.
+
+The write that S6 builds in the cycle in which the lookup is in S5 enters the queue one
+cycle too late for it. In S6 the lookup therefore also compares its bucket with the
+newest write and, on a match, takes that word and repeats the tag compare on it. The
+victim way is chosen only after this merge, so two installs of different connections
+into one bucket in consecutive cycles take different ways.
+
+Hazard set and park store
+-------------------------
+
+The hazard set has ``PARK_DEPTH`` entries (32; 24 to 48 is accepted). An install
+allocates one in S6 with the connection's hazard tag, bank and bucket. An entry is
+
+* marked written when its bucket is written to its bank in a later cycle. Every word of
+  that bucket written after the allocation already holds the install, because it
+  replaced the install's word in the queue or was built from a word that held it;
+* freed when it is written, no parked decision refers to it, and no descriptor parks on
+  it in the same cycle.
+
+In S5 each descriptor's hazard tag is compared with every held entry. In S6 the match
+is qualified with the entries still held, and the tag is compared with the entry
+allocated in the previous cycle, which S5 could not see. A TCP descriptor whose
+decision is forward or steer and that matches is parked on the lowest matching entry.
+An entry is never allocated in the cycle in which it is freed.
+
+The park store is a ring of 64 records in the 64x28 macro with head and tail pointers.
+A record is the handle, the action, the engine and two flags in the macro; the
+connection index, the hazard entry number and the other flags are held in registers
+addressed by the ring position. Parks write the macro first. Reads fill a four-record
+FIFO of registers ahead of the head whenever the port is free. The oldest record is
+released when its hazard entry is marked written and S7 has a free slot, that is when
+the S6 register holds no decision and the decision FIFO is empty. Releases are
+therefore in acceptance order. When the oldest record has been releasable for 16 cycles
+without a slot, ``desc_tready`` falls for one cycle, which makes a slot seven cycles
+later.
+
+Decision output
+---------------
+
+S7 has a 16-entry decision FIFO ahead of the output register. A decision from S6 goes
+into the output register when the FIFO is empty and the output register is empty or
+being taken, and into the FIFO otherwise; the FIFO's oldest entry goes into the output
+register before any new decision. A release takes the output register only in a cycle
+with no decision in S6 and an empty FIFO. The pipeline never stops, so the FIFO, the
+park ring, the hazard set and the write queue are protected by the credit rule.
+
+Ingress credit rule
+-------------------
+
+``desc_tready`` is registered. It is high in the next cycle when the core is out of
+reset and swept, ``enable`` is set, no starvation stall is pending, and each of the
+hazard set, write queue, park ring and decision FIFO has at least 10 free entries.
+At that moment up to six descriptors are in S0 to S5 that have not claimed their
+resources, one can be accepted in this cycle and one in the next, and one decision in
+the S6 register has not yet entered the FIFO: nine claims, and one entry of margin.
+
+Control and crossings
+---------------------
+
+The APB registers are in the ``pclk`` domain. A command is carried to the core by a
+toggle request through a two-flop synchronizer; the opcode, address, key select and
+``DATA0`` to ``DATA3`` are held stable until it completes, and are taken in the core
+with the synchronized request as their enable. The core carries out the command in
+one cycle and returns a toggle acknowledgment, with the counters, slot, epoch, active map
+and ``core_ready`` held stable, through a two-flop synchronizer into the ``pclk``
+domain, where they are taken into the read registers with the synchronized
+acknowledgment as their enable.
+
+Each reset is synchronized into its own domain with asynchronous assertion, and into
+the other domain with both edges synchronized. The crossing registers of each domain are
+reset by either. The acknowledgment path is one register longer than the reset path,
+so a reset always reaches the other side before an acknowledgment of a command that it
+discarded. ``desc_tready``, ``dec_tvalid`` and ``pt_out_valid`` are gated by the core's
+reset synchronizer output, which falls with ``rst_n`` without waiting for a clock.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Port
+     - Period
+   * - func
+     - ``core_clk``
+     - ``clk``
+     - 925.9 ps (A-step), 888.8 ps (B-step)
+   * - func
+     - ``apb_clk``
+     - ``pclk``
+     - 10 ns, asynchronous to ``core_clk``
+   * - shift
+     - ``scan_clk``
+     - ``clk``
+     - 10 ns
+   * - shift
+     - ``scan_pclk``
+     - ``pclk``
+     - 10 ns
+
+The periods are written as 925.9 ps and 888.8 ps so that each is at or above its
+frequency. Setup uncertainty is 28.2 ps and hold 8.4 ps in both steps. The SRAM clock
+pins are on the register tree.
+
+Sizing
+------
+
+``PARK_DEPTH`` is the number of hazard entries. It is 32, the planned value.
