@@ -269,7 +269,7 @@ Flow hash
 ---------
 
 The flow hash is a Toeplitz hash of the 296-bit 5-tuple ``T`` (descriptor bits 295:0)
-with the fixed 398-bit key ``K`` below. Output bit ``j`` of the 103-bit hash ``H`` is
+with the fixed 398-bit key ``K`` below, whose bits above those written are zero. Output bit ``j`` of the 103-bit hash ``H`` is
 the parity of ``T[i] & K[i + j]`` over ``i`` from 0 to 295.
 
 ::
@@ -332,8 +332,9 @@ Time base and secrets
 
 The 5-bit time slot and the 5-bit epoch advance only by command. On ``SLOT_ADVANCE`` the
 slot increments, and a staged secret, if one is armed, is loaded into
-``key[new_slot[0] ^ 1]``, the secret of the next slot. Cookies of the current and the
-previous slot therefore stay valid across every rotation. ``KEY_LOAD`` writes either
+``key[new_slot[0]]``, the secret of the new slot, which was last used two slots
+earlier. Cookies of the current and the previous slot therefore stay valid across
+every rotation. ``KEY_LOAD`` writes either
 secret at once and is meant for initialisation. After ``rst_n`` both secrets, the slot
 and the epoch are zero.
 
