@@ -256,6 +256,11 @@ decisions of different connections, and the ``released`` flag, depend on timing.
 #. Any other TCP miss is steered with ``unvalidated`` set when its bucket's overflow mark
    is set, and dropped otherwise (``action`` 3).
 
+``closed`` is set only when the entry changes: an RST on a hit, or a FIN on an open
+entry. An RST clears the whole entry to zero, but keeps the bucket's overflow mark. A
+steer for a full bucket writes the bucket only when its overflow mark is clear. Closing
+entries still hit; state 3 never hits.
+
 A way is usable when it is free, closing, or expired (its age is ``timeout`` or more
 epochs behind the current epoch, with ``timeout`` not 0). Of the usable ways the
 lowest numbered is taken. An install that finds all four ways usable clears the
@@ -325,7 +330,8 @@ valid when ``t`` equals the current slot or the slot before it (modulo 32) and `
 equals the cookie computed from the tuple, ``t`` and ``m``.
 
 The slot, epoch and secrets that a descriptor uses are those in force when it enters
-the second pipeline stage, one cycle after it is accepted.
+the second pipeline stage, one cycle after it is accepted. The timeout is the one in
+force four cycles after it is accepted.
 
 Time base and secrets
 ---------------------
@@ -353,9 +359,11 @@ Throughput and latency
    * - Pass-through latency
      - exactly 2 cycles
    * - Decision order
-     - per connection, the order of acceptance; across connections, acceptance order
-       except that a parked descriptor leaves after later descriptors of other
-       connections
+     - per connection, the order of acceptance among forwards and steers; across
+       connections, acceptance order except that a parked descriptor leaves after later
+       descriptors of other connections. A SYN-ACK or drop is never parked, so it can
+       leave ahead of earlier parked decisions of its own connection (after an RST, for
+       example)
    * - Release of a parked decision
      - within 32 cycles of becoming the oldest parked decision with its install
        written, while ``dec_tready`` is high and the decision FIFO is empty

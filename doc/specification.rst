@@ -207,15 +207,22 @@ decision is forward or steer and that matches is parked on the lowest matching e
 An entry is never allocated in the cycle in which it is freed.
 
 The park store is a ring of 64 records in the 64x28 macro with head and tail pointers.
-A record is the handle, the action, the engine and two flags in the macro; the
-connection index, the hazard entry number and the other flags are held in registers
-addressed by the ring position. Parks write the macro first. Reads fill a four-record
+A record is the handle, the action, the engine and the ``installed`` and ``hit`` flags in
+the macro; the connection index, the hazard entry number and the ``closed``, ``full``
+and ``unvalidated`` flags are held in registers addressed by the ring position. A park
+that finds every older record already read ahead goes straight into the read-ahead FIFO
+as well, so that a short park needs no read of the store. Parks write the macro first. Reads fill a four-record
 FIFO of registers ahead of the head whenever the port is free. The oldest record is
 released when its hazard entry is marked written and S7 has a free slot, that is when
 the S6 register holds no decision and the decision FIFO is empty. Releases are
-therefore in acceptance order. When the oldest record has been releasable for 16 cycles
-without a slot, ``desc_tready`` falls for one cycle, which makes a slot seven cycles
-later.
+therefore in acceptance order. When the oldest record in the ring has had its install written for 16 cycles
+without being released, read ahead or not, ``desc_tready`` falls for one cycle, which
+makes a slot seven cycles later and frees the store's port for its read. The timer
+repeats every 16 cycles. Each hazard entry records the queue slot of its install word,
+and is marked written when that slot is written after the allocation.
+
+Descriptors whose protocol is not TCP do not read the table, which leaves the bank free
+for queued writes.
 
 Decision output
 ---------------

@@ -22,6 +22,7 @@ module slb_control
 
   // core configuration and commands
   output logic         core_rst_n,
+  output logic         port_rst_n,
   output logic         cfg_enable,
   output logic [4:0]   cfg_timeout,
   output logic [4:0]   epoch,
@@ -62,6 +63,13 @@ module slb_control
     .clk   (clk),
     .arst_n(rst_n),
     .rst_n (core_rst_n)
+  );
+
+  // own copy for the port gates, so that they stay off the core reset tree
+  slb_reset_sync u_port_reset (
+    .clk   (clk),
+    .arst_n(rst_n),
+    .rst_n (port_rst_n)
   );
 
   slb_reset_sync u_apb_reset (

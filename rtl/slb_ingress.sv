@@ -3,6 +3,7 @@ module slb_ingress
 (
   input  logic                  clk,
   input  logic                  core_rst_n,
+  input  logic                  port_rst_n,
   input  logic                  desc_tvalid,
   input  logic [DESC_WIDTH-1:0] desc_tdata,
   output logic                  desc_tready,
@@ -16,7 +17,7 @@ module slb_ingress
   logic accept;
 
   // the reset gate drops desc_tready with rst_n, before any edge
-  assign desc_tready = ready & core_rst_n;
+  assign desc_tready = ready & port_rst_n;
   assign accept = desc_tvalid & desc_tready;
 
   always_ff @(posedge clk) begin

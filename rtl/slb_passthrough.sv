@@ -1,6 +1,7 @@
 module slb_passthrough (
   input  logic         clk,
   input  logic         core_rst_n,
+  input  logic         port_rst_n,
   input  logic         pt_in_valid,
   input  logic [511:0] pt_in_data,
   input  logic [63:0]  pt_in_keep,
@@ -43,6 +44,6 @@ module slb_passthrough (
     pt_out_user <= stage1_user;
   end
 
-  assign pt_out_valid = stage2_valid & core_rst_n;
+  assign pt_out_valid = stage2_valid & port_rst_n;
 
 endmodule

@@ -1,0 +1,39 @@
+{
+  "top": "daetra_slb",
+  "files": [
+    "rtl/slb_pkg.sv",
+    "rtl/slb_sync.sv",
+    "rtl/slb_reset_sync.sv",
+    "rtl/slb_sram_bank.sv",
+    "rtl/slb_sram_map.sv",
+    "rtl/slb_sram_park.sv",
+    "rtl/slb_ingress.sv",
+    "rtl/slb_flow_hash.sv",
+    "rtl/slb_cookie.sv",
+    "rtl/slb_map.sv",
+    "rtl/slb_table.sv",
+    "rtl/slb_install.sv",
+    "rtl/slb_compare.sv",
+    "rtl/slb_hazard.sv",
+    "rtl/slb_park.sv",
+    "rtl/slb_decision.sv",
+    "rtl/slb_passthrough.sv",
+    "rtl/slb_control.sv",
+    "rtl/daetra_slb.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.9259, "target_ns": 0.9259},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": "model/slb_model.py",
+  "macros": ["fakeram7_256x256", "fakeram_256x128", "fakeram7_64x28"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_descriptors_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

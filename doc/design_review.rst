@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by readers who had
+no part in it and who worked concrete cases through it. Each row gives the failing case
+that was shown, its severity, the fix taken into the specification, and the test or run
+that covers it. Rows P1 to P6 come from a second reading of the plan. Rows S1 and up were
+found while the specification was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Ingress stalled only when a resource was full. Nine cookie ACKs to one bank back to
+       back fill the write queue while seven more descriptors are already past S0.
+     - high
+     - Credit rule: ``desc_tready`` falls while any of hazard set, write queue, park ring
+       and decision FIFO has fewer than 10 free entries.
+     - bench run ``full``; pipeline model
+   * - R2
+     - Nothing held decisions while ``dec_tready`` was low; the pipeline has no stall, so
+       decisions were overwritten.
+     - high
+     - 16-entry decision FIFO ahead of the output register, counted by the credit rule.
+     - bench run ``backpressure``
+   * - R3
+     - Two installs of one bucket from the same stale read: the second whole-bucket
+       write erases the first.
+     - high
+     - Queued and just-written words are forwarded in S5; the victim way is chosen in S6
+       after the merge.
+     - bench run ``bucket``; pipeline model
+   * - R4
+     - A bank read every cycle never frees its write port, and at full load releases
+       never find an output slot.
+     - high
+     - A write waiting 16 cycles, or a release waiting 16 cycles, drops ``desc_tready``
+       for one cycle.
+     - bench runs ``starve`` and ``park``
+   * - R5
+     - ``presetn`` alone clears one half of the command handshake, so the core sees a
+       command nobody sent; ports accepted transfers in reset.
+     - high
+     - Each reset also resets the crossing registers of the other domain; ports are
+       gated by the asynchronously asserted reset.
+     - bench run ``reset``
+   * - R6
+     - An aliased SYN's SYN-ACK does not fit a 28-bit park record.
+     - medium
+     - SYN-ACKs, drops and non-TCP steers never park; the record keeps the decision's
+       engine and action, with the rest in registers by ring position.
+     - bench run ``alias``
+   * - R7
+     - Two 32-bit adders in series in a cookie stage miss the period.
+     - medium
+     - At most one adder in series a stage: load layer in S1, four rounds in S2 to S5.
+     - placed timing of the cookie stages
+   * - R8
+     - Separate write and read buses of two banks fill a 16 um channel.
+     - medium
+     - Shared write data per channel, read select inside the channel, pass-through
+       stages in the bands.
+     - first global route, congestion per channel
+   * - R9
+     - One port on the park store cannot write a park and read a release each cycle.
+     - medium
+     - Parks first; a four-record read-ahead FIFO; the credit rule stops ingress before
+       the ring is full.
+     - bench run ``full``; pipeline model
+   * - P1
+     - Every data packet can write (age refresh) and FIN and RST write too, but the
+       write credit counted only pure ACKs; FINs to a busy bank overflowed the queue.
+     - high
+     - The queue has 16 entries, counts every descriptor in flight, and keeps one word a
+       bucket, so any number of updates to one bucket take one entry.
+     - bench runs ``full`` and ``close``; pipeline model
+   * - P2
+     - Installs of two connections into one bucket in consecutive cycles: the second
+       cannot see the first in S5 and takes the same way.
+     - high
+     - S6 merges the word built in the previous cycle and compares tags on it again.
+     - bench run ``bucket``; pipeline model
+   * - P3
+     - A packet parks on a hazard entry freed in the same cycle, and the next packet of
+       its connection overtakes it.
+     - high
+     - S6 qualifies the S5 match with the entries still held, and an entry is never
+       freed in a cycle in which a packet parks on it.
+     - bench run ``park``; pipeline model
+   * - P4
+     - A connection steered because its bucket was full loses its validation once a
+       way frees, and its later packets are dropped.
+     - medium
+     - A bucket overflow mark, set by such a steer, makes cookie-less misses of that
+       bucket steer with ``unvalidated`` set. It is cleared by an install that finds all
+       four ways usable. A steered connection that outlives every connection of its
+       bucket is dropped after that; this is a known limit.
+     - bench run ``close``
+   * - P5
+     - A reset asserted in one domain reaches the other asynchronously, so ``pready``
+       can fall inside the requester's setup window.
+     - high
+     - Reset edges entering the other domain are synchronized on both edges;
+       ``apb_pready`` comes only from ``pclk`` registers; the acknowledgment path is
+       one register longer than the reset path.
+     - bench run ``reset``; crossing check
+   * - P6
+     - An aliased packet's own connection index is stored nowhere, so its released
+       decision carried the other connection's index.
+     - medium
+     - Every record's connection index and flags are kept in registers by ring
+       position, so a released decision is the one decided in S6.
+     - bench run ``alias``
+   * - S1
+     - The descriptor carries no payload length, so a parked FIN or RST would lose its
+       state update if updates were made at release.
+     - medium
+     - Every table update is decided and queued in S6 from the merged bucket word;
+       parking only delays the decision.
+     - bench runs ``park`` and ``close``
+   * - S2
+     - A secret loaded at once on rotation invalidates cookies issued in the previous
+       slot.
+     - medium
+     - A staged secret is loaded at the next slot advance into the key of the slot
+       after it, so the current and previous slots stay valid.
+     - bench run ``swap``
