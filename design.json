@@ -23,17 +23,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.9259, "target_ns": 0.9259},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.9259,
+      "target_ns": 0.9259
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
-  "bench": null,
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "daetra_slb_tb",
+    "files": [
+      "tb/daetra_slb_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 30,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=park",
+      "+test=full",
+      "+test=backpressure",
+      "+test=bucket",
+      "+test=starve",
+      "+test=alias",
+      "+test=swap",
+      "+test=close",
+      "+test=control",
+      "+test=reset",
+      "+test=passthrough"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/slb_model.py",
-  "macros": ["fakeram7_256x256", "fakeram_256x128", "fakeram7_64x28"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram_256x128",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_descriptors_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_descriptors_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

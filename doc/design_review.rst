@@ -125,9 +125,25 @@ found while the specification was written.
        parking only delays the decision.
      - bench runs ``park`` and ``close``
    * - S2
-     - A secret loaded at once on rotation invalidates cookies issued in the previous
-       slot.
+     - A staged secret loaded into the key of the slot after the new one, as first
+       written, invalidates cookies issued in the previous slot.
      - medium
      - A staged secret is loaded at the next slot advance into the key of the slot
        after it, so the current and previous slots stay valid.
      - bench run ``swap``
+   * - S3
+     - A release waited for an empty decision FIFO. With ``dec_tready`` high in four of
+       every nine cycles the FIFO never empties, and the one-cycle starvation stall
+       does not help, so a parked decision waits for ever.
+     - high
+     - A release takes any cycle in which S6 has no decision and queues behind the
+       FIFO. Every later forward or steer of its connection is parked, so order holds.
+     - pipeline model (found there); bench run ``backpressure``
+   * - S4
+     - A data packet delayed past its connection's RST still acknowledges the cookie
+       plus one, so within the cookie's two slots it installs the connection again, at
+       the active map's engine.
+     - low
+     - None: a SYN cookie cannot tell a late packet from the first ACK. The engine
+       resets the connection, as it would for any packet of an unknown connection.
+     - messages model (reached by a cover)

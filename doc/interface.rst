@@ -371,11 +371,12 @@ Throughput and latency
      - at most one a parked descriptor, under the same conditions
 
 ``desc_tready`` falls for the credit rule when fewer than 10 entries are free in any
-of the hazard set, write queue, park store or decision FIFO, for one cycle when a
-queued table write has waited 16 cycles for its bank, and for one cycle when the oldest
-parked decision has been releasable for 16 cycles. A backlog in the decision FIFO
-left by a low ``dec_tready`` drains one entry in each cycle in which no new decision
-arrives.
+of the hazard set, write queue, park store or decision FIFO. It falls for one cycle
+when a queued table write has waited 16 cycles for its bank, and for one cycle when
+the oldest parked decision has been releasable for 16 cycles. A parked decision still
+waiting after 32 cycles holds ``desc_tready`` low until it leaves. A backlog in the
+decision FIFO left by a low ``dec_tready`` drains one entry in each cycle in which no
+new decision arrives.
 
 Descriptors of a connection whose install has been decided but whose hazard entry is
 still held are parked: their decisions wait in the park store until the install has

@@ -213,12 +213,15 @@ and ``unvalidated`` flags are held in registers addressed by the ring position. 
 that finds every older record already read ahead goes straight into the read-ahead FIFO
 as well, so that a short park needs no read of the store. Parks write the macro first. Reads fill a four-record
 FIFO of registers ahead of the head whenever the port is free. The oldest record is
-released when its hazard entry is marked written and S7 has a free slot, that is when
-the S6 register holds no decision and the decision FIFO is empty. Releases are
-therefore in acceptance order. When the oldest record in the ring has had its install written for 16 cycles
+released when its hazard entry is marked written, the S6 register holds no decision,
+and the decision FIFO has at most six entries, which is the room the credit rule keeps
+for a new descriptor. The release goes into the output register, or behind what the
+decision FIFO holds. Releases are therefore in acceptance order, and every later forward or steer of
+the connection is parked behind it. When the oldest record in the ring has had its install written for 16 cycles
 without being released, read ahead or not, ``desc_tready`` falls for one cycle, which
-makes a slot seven cycles later and frees the store's port for its read. The timer
-repeats every 16 cycles. Each hazard entry records the queue slot of its install word,
+makes a free S6 cycle seven cycles later and frees the store's port for its read. If a
+FIFO backlog took that cycle and the record is still waiting after 32 cycles,
+``desc_tready`` stays low until it leaves. Each hazard entry records the queue slot of its install word,
 and is marked written when that slot is written after the allocation.
 
 Descriptors whose protocol is not TCP do not read the table, which leaves the bank free
@@ -230,8 +233,11 @@ Decision output
 S7 has a 16-entry decision FIFO ahead of the output register. A decision from S6 goes
 into the output register when the FIFO is empty and the output register is empty or
 being taken, and into the FIFO otherwise; the FIFO's oldest entry goes into the output
-register before any new decision. A release takes the output register only in a cycle
-with no decision in S6 and an empty FIFO. The pipeline never stops, so the FIFO, the
+register before any new decision. A release takes the place of a decision only in a cycle
+with no decision in S6 and at most six FIFO entries, and queues behind the FIFO's
+entries like one. Waiting for an
+empty FIFO as well would starve a release for good while ``dec_tready`` is low part of
+the time, because the FIFO then keeps a backlog. The pipeline never stops, so the FIFO, the
 park ring, the hazard set and the write queue are protected by the credit rule.
 
 Ingress credit rule

@@ -1,7 +1,7 @@
 module daetra_slb
   import slb_pkg::*;
 #(
-  parameter int PARK_DEPTH = 32
+  parameter int PARK_DEPTH = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,

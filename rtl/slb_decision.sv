@@ -265,8 +265,10 @@ module slb_decision
   assign park_index = {s6_decision.way, s6_decision.bucket, s6_decision.bank};
   assign park_entry = s6_entry;
 
-  // s7: releases take a slot that neither s6 nor the fifo wants
-  assign slot_free = ~(s6_valid & ~s6_park) & fifo_empty;
+  // s7: a release takes a cycle in which s6 has no decision, behind whatever the fifo holds, while the fifo
+  // has the room that the credit rule keeps for a new descriptor. Waiting for an empty fifo instead starves
+  // a release for good while dec_tready is low part of the time.
+  assign slot_free = ~(s6_valid & ~s6_park) & (fifo_count <= 5'(FIFO_DEPTH - 10));
 
   always_comb begin
     release_decision = '0;
@@ -349,7 +351,7 @@ module slb_decision
   a_park_rule : assert property (@(posedge clk) disable iff (!core_rst_n)
     park |-> (decision.action == ACTION_FORWARD || decision.action == ACTION_STEER));
   a_fifo_overflow : assert property (@(posedge clk) disable iff (!core_rst_n) fifo_push |-> fifo_count < 5'(FIFO_DEPTH));
-  a_release_slot : assert property (@(posedge clk) disable iff (!core_rst_n) release_valid |-> !(s6_valid && !s6_park) && fifo_empty);
+  a_release_slot : assert property (@(posedge clk) disable iff (!core_rst_n) release_valid |-> !(s6_valid && !s6_park) && fifo_count <= 5'(FIFO_DEPTH - 10));
   a_decision_layout : assert property (@(posedge clk) $bits(decision_t) == DEC_CLOSED + 1);
 
 endmodule

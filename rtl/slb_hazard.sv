@@ -70,8 +70,10 @@ module slb_hazard #(
 
   always_comb begin
     qualified = s5_match & held;
-    if (newest_valid && s5_eq_prev) begin
-      qualified[newest_entry] = 1'b1;
+    for (int i = 0; i < PARK_DEPTH; i++) begin
+      if (newest_valid && s5_eq_prev && newest_entry == ENTRY_BITS'(i)) begin
+        qualified[i] = 1'b1;
+      end
     end
   end
 
@@ -109,12 +111,17 @@ module slb_hazard #(
   assign alloc_onehot = alloc_candidate & {PARK_DEPTH{allocate}};
 
   // release of the oldest park record
+  // entry numbers past PARK_DEPTH decode to nothing, to keep the selects in range
   always_comb begin
     release_onehot = '0;
-    release_onehot[head_entry] = release_valid;
+    head_written = 1'b0;
+    for (int i = 0; i < PARK_DEPTH; i++) begin
+      if (head_entry == ENTRY_BITS'(i)) begin
+        release_onehot[i] = release_valid;
+        head_written = written[i];
+      end
+    end
   end
-
-  assign head_written = written[head_entry];
 
   // entry state
   for (genvar i = 0; i < PARK_DEPTH; i++) begin : g_entry

@@ -54,7 +54,7 @@ module slb_park #(
   logic [AHEAD-1:0][5:0]              ahead_position;
   logic                               releasable;
   logic                               waiting;
-  logic [3:0]                         release_wait;
+  logic [4:0]                         release_wait;
 
   // store port: parks first, then read-ahead. a park that finds every older record already read
   // ahead also goes straight into the read-ahead records
@@ -122,7 +122,7 @@ module slb_park #(
       ahead_count <= 3'd0;
       ahead_head <= 2'd0;
       ahead_tail <= 2'd0;
-      release_wait <= 4'd0;
+      release_wait <= 5'd0;
     end else begin
       if (park_valid) begin
         tail <= tail + 7'd1;
@@ -140,16 +140,20 @@ module slb_park #(
       end
       ahead_count <= ahead_count + 3'(in_flight | bypass) - 3'(release_valid);
       if (waiting && !release_valid) begin
-        release_wait <= release_wait + 4'd1;
+        if (release_wait != 5'd31) begin
+          release_wait <= release_wait + 5'd1;
+        end
       end else begin
-        release_wait <= 4'd0;
+        release_wait <= 5'd0;
       end
     end
   end
 
   // stall and credit
-  // the stall also frees the store port when parks in every cycle keep the oldest record from being read
-  assign starved = waiting & ~release_valid & (release_wait == 4'd15);
+  // after 16 cycles one stall cycle makes a free cycle at s6 and frees the store port when parks in every
+  // cycle keep the oldest record from being read. If that cycle was taken by a fifo backlog, the stall holds
+  // from 32 cycles until the release leaves.
+  assign starved = waiting & ~release_valid & ((release_wait == 5'd15) | (release_wait == 5'd31));
   assign occupancy = tail - head;
   assign credit_ok = occupancy <= 7'(RECORDS - 10);
 
