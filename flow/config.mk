@@ -1,0 +1,30 @@
+# kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+KIT_LEF_DIR := $(PLATFORM_DIR)/lef
+THRESHOLDS := LVT RVT SLVT
+CELL_LIBS := $(foreach vt,$(THRESHOLDS), \
+  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+MEMORIES := fakeram7_256x256 fakeram_256x128 fakeram7_64x28
+MEMORY_LIBS := $(foreach memory,$(MEMORIES),$(KIT_LIB_DIR)/$(memory).lib)
+LIBS := $(CELL_LIBS) $(MEMORY_LIBS)
+LEFS := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach memory,$(MEMORIES),$(KIT_LEF_DIR)/$(memory).lef)
+
+# design
+DESIGN_JSON ?= design.json
+TOP := daetra_slb
+RTL_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+RTL_INCLUDES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1])).get("inc") or []))' $(DESIGN_JSON))
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+
+# runs
+THREADS := 8
+PLACE_DENSITY := 0.40
+FLOW_BUILD := build/flow

@@ -1,0 +1,36 @@
+source $::env(FLOW_DIR)/read_design.tcl
+read_db $::env(FLOW_FLOORPLAN)
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/checks.tcl
+if {[info exists ::env(FLOW_HOOK)]} { source $::env(FLOW_HOOK) }
+set_thread_count $::env(FLOW_THREADS)
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+global_placement -timing_driven -density $::env(FLOW_DENSITY)
+
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# scan_en needs a buffer tree too, though it is held by case analysis; the hook may add the option
+# that lets repair buffer such nets
+if {![info exists ::repair_design_options]} { set ::repair_design_options {} }
+repair_design {*}$::repair_design_options
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+check_macros
+check_supplies
+check_scan_enable
+
+check_constraints $::env(FLOW_OUT)/place_constraints.rpt
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 -format full_clock_expanded -digits 1 > $::env(FLOW_OUT)/setup.rpt
+report_checks -path_delay max -group_path_count 200000 -endpoint_path_count 1 -format summary -digits 1 > $::env(FLOW_OUT)/setup_ends.rpt
+report_design_area
+
+write_db $::env(FLOW_OUT)/placed.odb
+write_def $::env(FLOW_OUT)/placed.def
+write_verilog $::env(FLOW_OUT)/placed.v
+

@@ -1,0 +1,162 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# the clock port behind a clock pin, through clock gates and buffers
+proc clock_root {net} {
+  global clock_roots
+  if {[info exists clock_roots($net)]} { return $clock_roots($net) }
+  set root ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { set root [$bterm getName] }
+  }
+  if {$root eq ""} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      foreach pin {CLK A} {
+        set input [$driver findITerm $pin]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+          set root [clock_root [$input getNet]]
+          break
+        }
+      }
+    }
+  }
+  set clock_roots($net) $root
+  return $root
+}
+
+# registers of the other domain in the fan-in of a D pin, through a few levels of logic
+proc crosses_domain {inst domain} {
+  set frontier [list [[$inst findITerm D] getNet]]
+  for {set level 0} {$level < 6 && [llength $frontier]} {incr level} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        set clock [$driver findITerm CLK]
+        if {$clock ne "NULL"} {
+          if {[clock_root [$clock getNet]] ne $domain} { return 1 }
+          continue
+        }
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return 0
+}
+
+# a port buffer placed on the flop that it serves, for the legalizer to move
+proc port_buffer {name neighbour} {
+  global block db
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] $name]
+  set box [$neighbour getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# scan flops by clock domain
+set domains [dict create clk {} pclk {}]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  if {![dict exists $domains $root]} { fail "scan flop [$inst getName] is clocked from '$root'" }
+  dict lappend domains $root [list $inst {*}[inst_center $inst]]
+}
+
+# chains 0 to 14 on clk, 15 on pclk
+set chain_plan [list clk 15 0 pclk 1 15]
+
+set stitched 0
+set tie_nets {}
+foreach {domain count first} $chain_plan {
+  set flops [lsort -integer -index 1 [dict get $domains $domain]]
+  if {[llength $flops] < $count} { fail "$domain has [llength $flops] scan flops for $count chains" }
+
+  # vertical stripes from west to east; each chain runs north along the west half of its stripe
+  # and back south along the east half, so it starts and ends at the south edge by the scan pins
+  set size [expr {([llength $flops] + $count - 1) / $count}]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set stripe [lrange $flops [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
+    set half [expr {[llength $stripe] / 2}]
+    set north [lsort -integer -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
+    set south [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]
+    set order [lmap flop [concat $north $south] {lindex $flop 0}]
+
+    # a synchronizer's first stage never ends a chain, since the scan output would be a second reader
+    set tail [llength $order]
+    while {$tail > 0 && [crosses_domain [lindex $order [expr {$tail - 1}]] $domain]} { incr tail -1 }
+    if {$tail == 0} { fail "chain [expr {$first + $chain}] holds only synchronizer stages" }
+    if {$tail < [llength $order]} {
+      set keeper [lindex $order [expr {$tail - 1}]]
+      set order [concat [lreplace $order [expr {$tail - 1}] [expr {$tail - 1}]] [list $keeper]]
+    }
+
+    set index [expr {$first + $chain}]
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+
+    # scan input through a port buffer
+    set in_net [$scan_in getNet]
+    if {$in_net eq "NULL"} {
+      set in_net [odb::dbNet_create $block "scan_in\[$index\]"]
+      $scan_in connect $in_net
+    }
+    set buffer [port_buffer scan_in_buffer_$index [lindex $order 0]]
+    [$buffer findITerm A] connect $in_net
+    set previous [odb::dbNet_create $block scan_chain_${index}_head]
+    [$buffer findITerm Y] connect $previous
+
+    foreach inst $order {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block scan_chain_${index}_[$inst getName]]
+        [$inst findITerm QN] connect $previous
+      }
+    }
+
+    # scan output: its port buffer is moved from the tie cell of synthesis to the last flop
+    set out_net [$scan_out getNet]
+    set drivers [lmap iterm [$out_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    if {[llength $drivers] != 1} { fail "scan_out\[$index\] has [llength $drivers] drivers" }
+    set driver [[lindex $drivers 0] getInst]
+    if {[string match BUF* [[$driver getMaster] getName]]} {
+      set input [$driver findITerm A]
+      set tie_net [$input getNet]
+      $input disconnect
+      $input connect $previous
+    } else {
+      set tie_net $out_net
+      [lindex $drivers 0] disconnect
+      set buffer [port_buffer scan_out_buffer_$index [lindex $order end]]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $out_net
+    }
+    lappend tie_nets $tie_net
+    incr stitched [llength $order]
+  }
+}
+
+# tie cells that only held the scan outputs low
+foreach net [lsort -unique $tie_nets] {
+  set readers [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $readers] || [llength [$net getBTerms]]} continue
+  foreach iterm [$net getITerms] {
+    if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} { odb::dbInst_destroy [$iterm getInst] }
+  }
+  odb::dbNet_destroy $net
+}
+
+global_connect
+puts "scan stitch: $stitched flops in 16 chains"
