@@ -303,4 +303,4 @@ pins are on the register tree.
 Sizing
 ------
 
-``PARK_DEPTH`` is the number of hazard entries. It is 32, the planned value.
+``PARK_DEPTH`` is the number of hazard entries, 32 in the plan and 24 to 48 accepted. The first synthesis at 32 gave 70,688 cells of logic against about 50,000 planned, so it is set to 24, the value nearest the plan. The design stays about 40% over its planned size with the parameter at that end of its range; the 16 whole-bucket words of the write queue (13,082 cells with their forwarding) and the read merge and write selection of the table (13,577 cells) are the largest units.
