@@ -191,7 +191,7 @@ into one bucket in consecutive cycles take different ways.
 Hazard set and park store
 -------------------------
 
-The hazard set has ``PARK_DEPTH`` entries (32; 24 to 48 is accepted). An install
+The hazard set has ``PARK_DEPTH`` entries (24; see `Sizing`_). An install
 allocates one in S6 with the connection's hazard tag, bank and bucket. An entry is
 
 * marked written when its bucket is written to its bank in a later cycle. Every word of
@@ -303,4 +303,10 @@ pins are on the register tree.
 Sizing
 ------
 
-``PARK_DEPTH`` is the number of hazard entries, 32 in the plan and 24 to 48 accepted. The first synthesis at 32 gave 70,688 cells of logic against about 50,000 planned, so it is set to 24, the value nearest the plan. The design stays about 40% over its planned size with the parameter at that end of its range; the 16 whole-bucket words of the write queue (13,082 cells with their forwarding) and the read merge and write selection of the table (13,577 cells) are the largest units.
+``PARK_DEPTH`` is the number of hazard entries: 32 in the plan, 24 to 48 accepted.
+Synthesis gave 72,941 cells at 32 and 70,688 at 24, against about 50,000 planned, so it
+is set to 24, the value nearest the plan. The design stays about 40% over its planned
+size with the parameter at that end of its range. The largest units are the table's read
+merge and write selection (13,577 cells) and the write queue's 16 whole-bucket words
+with their forwarding (13,082 cells); the figures are from the flow's first synthesis
+at SS with LVT cells.
