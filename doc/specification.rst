@@ -269,6 +269,55 @@ so a reset always reaches the other side before an acknowledgment of a command t
 discarded. ``desc_tready``, ``dec_tvalid`` and ``pt_out_valid`` are gated by the core's
 reset synchronizer output, which falls with ``rst_n`` without waiting for a clock.
 
+Floorplan
+---------
+
+The floorplan follows the data flow. Descriptors enter on the north edge, are hashed and
+cookie-checked in the north band, read the banks in the macro row across the middle,
+and are decided in the south band, whose decisions leave on the south edge. The
+pass-through enters on the west edge and leaves on the east edge.
+
+The outline is derived from the netlist by ``flow/floorplan.py``. With 25,241 um2 of
+macros, 11,706 um2 of cells (scan flops counted) and the tap cells, 48% utilization at
+2.2:1 gives a core of 412.2 x 187.9 um inside a 2.16 um margin. The ten tall macros fill
+one row flush with the west and east core edges, map 0, banks 0 to 7 and map 1 from west
+to east. They face each other in pairs (MY on the west, R0 on the east) across five pin
+channels, so that every macro's pins, on its left edge, face into a channel: address and
+controls at the top, write data in the middle and read data at the bottom. The row
+leaves 412.2 - 299.4 - 4 x 2.0 = 104.8 um for the channels, 20.95 um each; the plan's
+16 um was the figure for 52,500 cells. The pinless edges of neighbouring pairs meet with
+2 um between them under a placement blockage, and the macros have a 1.08 um halo. The
+row spans y = 54.0 to 138.0 um, which leaves a south band of 51.8 um and a north band of
+52.1 um. The park store sits in the south band under the centre channel, beside the
+hazard set and the decision logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - north
+     - ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``desc_*``
+   * - south
+     - ``dec_*``, ``scan_*``
+   * - west
+     - ``pt_in_*``
+   * - east
+     - ``pt_out_*``, and ``apb_*`` below the macro row
+
+Signals are routed on M1 to M7. The pass-through crosses the macro row over the
+channels and on the upper layers, which the macros leave free above M4.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails on every row, M5 straps at a 2.16 um pitch and M6 straps at
+4.32 um, and M8 and M9 straps of 1.6 um at a 20 um pitch, which are the block's supply
+pins and its feed points. The SRAMs' M4 supply pins join M5 straps over each macro. The
+vias above M6 use wider cut pitches than the defaults, which break the via spacing rules
+there. The static drop is limited to 3% of the supply on each rail, with 4 mW for each
+256x256 macro, 2.5 mW for each 256x128 and 0.8 mW for the 64x28.
+
 Clocks
 ------
 
