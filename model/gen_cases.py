@@ -686,7 +686,8 @@ def build_park(case):
         assert case.send(connection.data()).hit
 
 
-# full: same-bank install bursts and one connection parking more than the park store
+# full: same-bank install bursts, one connection parking more than the park store,
+# a deep write queue and a full hazard set
 def build_full(case):
     population = case.population
     setup(case)
@@ -724,9 +725,102 @@ def build_full(case):
             case.send(filler_hit(case, bank=second.index.bank).data())
     case.drain()
 
-    for connection in burst + mixed + paired + [heavy, second]:
+    queued, removed = deep_queue(case, bank=6, count=96)
+    filled = hazard_fill(case, rounds=8)
+
+    for connection in burst + mixed + paired + [heavy, second] + filled:
         assert case.send(connection.data()).hit
+    # closing entries can be taken by later installs, so only removed ones must miss
+    for connection in queued:
+        decision = case.send(connection.data())
+        assert not (decision.hit and connection in removed)
     case.drain()
+
+
+# installs of one bank, four to a bucket, need one queue word a bucket, so the
+# hazard set stops ingress before the queue does. A FIN queued ahead of them takes
+# the first write after the stall, and no entry is freed while the last installs
+# allocate, which fills the hazard set to its highest entries
+def hazard_fill(case, rounds):
+    rng = case.rng
+    population = case.population
+
+    def empty_bucket(connection):
+        index = connection.index
+        return all(case.model.usable(entry)
+                   for entry in case.model.bucket_entries(index.bank, index.bucket))
+
+    filled = []
+    for _ in range(rounds):
+        bank = rng.randrange(8)
+        closing = rng.choice([c for c in case.established if c.index.bank == bank])
+        case.established.remove(closing)
+        assert case.send(closing.data(fin=True)).closed
+        group = []
+        buckets = set()
+        for _ in range(rng.randrange(5, 8)):
+            first = population.fresh(bank=bank, accept=lambda c: empty_bucket(c)
+                                     and c.index.bucket not in buckets)
+            index = first.index
+            buckets.add(index.bucket)
+            group.append(first)
+            group.extend(population.fresh(bank=bank, bucket=index.bucket) for _ in range(3))
+        for connection in group:
+            case.establish(connection)
+        case.drain()
+        for connection in group:
+            case.send(connection.data())
+        filled.extend(group)
+    case.drain()
+    return filled
+
+
+# a stream on one bank keeps its words queued while the connections of words
+# still in the queue are looked up, closed, removed and joined in their buckets
+def deep_queue(case, bank, count):
+    rng = case.rng
+    population = case.population
+    queued = []
+    removed = []
+    previous = None
+    for _ in range(count):
+        connection = population.fresh(bank=bank, accept=case.room_for())
+        case.establish(connection)
+        queued.append(connection)
+        if previous is not None:
+            choice = rng.randrange(4)
+            if choice == 0:
+                case.send(previous.data(rst=True))
+                removed.append(previous)
+            elif choice == 1:
+                case.send(previous.data(fin=True))
+            elif choice == 2:
+                index = previous.index
+                joined = population.fresh(bank=index.bank, bucket=index.bucket,
+                                          accept=case.room_for())
+                case.establish(joined)
+                queued.append(joined)
+            else:
+                case.send(filler_hit(case, bank=bank).data())
+        case.send(connection.data())
+        if previous is not None:
+            case.send(previous.data())
+        previous = connection
+
+    # bursts of installs fill the queue past the credit limit; each connection
+    # is looked up two installs later, while its word waits behind the others
+    for _ in range(count // 4):
+        burst = [population.fresh(bank=bank, accept=case.room_for())
+                 for _ in range(rng.randrange(3, 9))]
+        for number, connection in enumerate(burst):
+            case.establish(connection)
+            if number >= 2:
+                case.send(burst[number - 2].data())
+        for connection in burst[-2:]:
+            case.send(connection.data())
+        queued.extend(burst)
+    case.drain()
+    return queued, removed
 
 
 # backpressure: ordinary mixed traffic, some of which parks
@@ -975,6 +1069,18 @@ def build_alias(case):
 
     def fresh():
         return population.fresh(accept=case.room_for())
+
+    # a free hazard entry matches nothing, whatever tag its flops hold from power-up
+    for value in (MASK32, 0):
+        base = population.tuple_bits()
+        target = (toeplitz(base) ^ (value << 59)) & HAZARD_MASK
+        owner = population.solved(base, HAZARD_MASK, target, accept=case.room_for())
+        assert owner.index.hazard_tag == value
+        case.establish(owner)
+        case.send(owner.data())
+        case.drain()
+        case.send(owner.data())
+        case.drain()
 
     # aliased SYN
     for _ in range(4):
