@@ -116,6 +116,10 @@ to ``clk``.
      - clk, pclk
      - Scan chain outputs. Tied low in the RTL, connected by scan insertion.
 
+``dec_tdata`` is undefined while ``dec_tvalid`` is low, the other ``pt_out_`` signals
+while ``pt_out_valid`` is low, and ``apb_prdata`` outside the completing cycle of a read.
+The data registers behind them are not reset.
+
 Descriptor
 ----------
 
