@@ -1,5 +1,6 @@
 include flow/config.mk
 include tools/tools.mk
+include tools/simulation.mk
 
 # build may be a link into a cache folder that a new machine does not have yet
 $(shell mkdir -p "$$(readlink -f build)")
@@ -8,10 +9,12 @@ SYNTH_NETLIST := $(FLOW_BUILD)/synth/$(TOP).v
 PLAN := $(FLOW_BUILD)/floorplan/plan.tcl
 FLOORPLAN_DB := $(FLOW_BUILD)/floorplan/floorplan.odb
 PLACED_DEF := $(FLOW_BUILD)/place/placed.def
+CTS_DB := $(FLOW_BUILD)/cts/cts.odb
 ROUTED_DB := $(FLOW_BUILD)/route/routed.odb
+FINAL_GDS := $(FLOW_BUILD)/final/$(TOP).gds
 SIGNOFF_CONFIG ?= signoff/daetra_slb.toml
 
-.PHONY: synth floorplan place route equivalence early check-floorplan check-floorplan-bad ci-flow
+.PHONY: synth floorplan place cts route final equivalence early check-floorplan check-floorplan-bad ci-flow
 
 synth: $(SYNTH_NETLIST)
 
@@ -44,17 +47,57 @@ $(PLACED_DEF): $(FLOORPLAN_DB) flow/place.tcl flow/scan_stitch.tcl flow/checks.t
 	python3 flow/path_groups.py $(@D)/setup_ends.rpt 40 > $(@D)/path_groups.txt
 	head -n 12 $(@D)/path_groups.txt
 
-route: $(ROUTED_DB)
+cts: $(CTS_DB)
 
-$(ROUTED_DB): $(PLACED_DEF) flow/route.tcl flow/congestion.tcl
+$(FLOW_BUILD)/libs/%_fast.lib: $(KIT_LIB_DIR)/%.lib
+	mkdir -p $(@D)
+	sed -e 's/^library *( *$* *)/library ($*_fast)/' $< > $@
+
+$(CTS_DB): $(PLACED_DEF) $(FAST_MEMORY_LIBS) flow/cts.tcl flow/read_design.tcl flow/config.mk
 	rm -rf $(@D) && mkdir -p $(@D)
-	@echo "global route, log in $(@D)/route.log"
-	@FLOW_STAGE=route FLOW_PLACED=$(FLOW_BUILD)/place/placed.odb FLOW_PLAN=$(PLAN) FLOW_OUT=$(@D) $(LAYOUT) flow/route.tcl \
-	  > $(@D)/route.log 2>&1 || { tail -n 30 $(@D)/route.log; exit 1; }
-	cat $(@D)/congestion.rpt
-	grep -E '^(worst slack|tns)' $(@D)/route.log
+	@echo "clock tree and timing repair, log in $(@D)/cts.log"
+	@FLOW_STAGE=cts FLOW_PLACED=$(FLOW_BUILD)/place/placed.odb FLOW_OUT=$(@D) FLOW_FAST_LIBS="$(FAST_LIBS)" \
+	  FLOW_CLOCK_SLEW=$(CLOCK_SLEW) FLOW_CLOCK_SKEW=$(CLOCK_SKEW) FLOW_SETUP_MARGIN=$(SETUP_MARGIN) \
+	  FLOW_HOLD_MARGIN=$(HOLD_MARGIN) $(LAYOUT) flow/cts.tcl \
+	  > $(@D)/cts.log 2>&1 || { tail -n 30 $(@D)/cts.log; exit 1; }
+	grep -E '^(corner|worst slack|tns)' $(@D)/cts.log
 	python3 flow/path_groups.py $(@D)/setup_ends.rpt 40 > $(@D)/path_groups.txt
 	head -n 12 $(@D)/path_groups.txt
+
+route: $(ROUTED_DB)
+
+$(ROUTED_DB): $(CTS_DB) flow/route.tcl flow/congestion.tcl
+	rm -rf $(@D) && mkdir -p $(@D)
+	@echo "global route, repair, detailed route and fill, log in $(@D)/route.log"
+	@FLOW_STAGE=route FLOW_CTS=$(CTS_DB) FLOW_PLAN=$(PLAN) FLOW_OUT=$(@D) FLOW_FAST_LIBS="$(FAST_LIBS)" \
+	  FLOW_SETUP_MARGIN=$(SETUP_MARGIN) FLOW_HOLD_MARGIN=$(HOLD_MARGIN) $(LAYOUT) flow/route.tcl \
+	  > $(@D)/route.log 2>&1 || { tail -n 30 $(@D)/route.log; exit 1; }
+	cat $(@D)/congestion.rpt
+	grep -E '^(global route|worst slack|tns)' $(@D)/route.log
+
+final: $(FINAL_GDS) doc/layout.png
+
+$(FINAL_GDS): $(ROUTED_DB) flow/final.tcl flow/gds.py flow/picture.tcl
+	rm -rf $(@D) && mkdir -p $(@D)
+	@echo "final database, netlist, parasitics and timing, log in $(@D)/final.log"
+	@FLOW_STAGE=final FLOW_ROUTED=$(ROUTED_DB) FLOW_OUT=$(@D) FLOW_FAST_LIBS="$(FAST_LIBS)" $(LAYOUT) flow/final.tcl \
+	  > $(@D)/final.log 2>&1 || { tail -n 30 $(@D)/final.log; exit 1; }
+	grep -E '^(corner|worst slack|tns)|\((MET|VIOLATED)\)' $(@D)/final.log
+	@echo "GDS merge, log in $(@D)/gds.log"
+	@$(KLAYOUT) -zz -r flow/gds.py -rd design=$(@D)/$(TOP).def -rd lefs="$(LEFS)" -rd cells="$(CELL_GDS)" \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$@.part > $(@D)/gds.log 2>&1 || { tail -n 30 $(@D)/gds.log; exit 1; }
+	mv $@.part $@
+	tail -n 1 $(@D)/gds.log
+
+# a small picture for the documents and a large one in the build folder
+doc/layout.png: $(FINAL_GDS)
+	@echo "layout pictures, log in $(FLOW_BUILD)/final/picture.log"
+	@QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(LEFS)" FLOW_DEF=$(FLOW_BUILD)/final/$(TOP).def \
+	  FLOW_PICTURES="$(FLOW_BUILD)/final/layout.png 640 $(FLOW_BUILD)/final/layout_large.png 4000" \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/final/picture.log 2>&1 \
+	  || { tail -n 30 $(FLOW_BUILD)/final/picture.log; exit 1; }
+	@size=$$(stat -c %s $(FLOW_BUILD)/final/layout.png); echo "small picture $$size bytes"; test $$size -lt 300000
+	cp $(FLOW_BUILD)/final/layout.png $@
 
 equivalence: $(PLACED_DEF)
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/reference $(EQUIVALENCE_DIR)/netlist
@@ -130,9 +173,146 @@ $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.verifier
 	    echo "model $* failed (exit $$status), see $@.part"; exit 1; fi
 	mv $@.part $@
 
-# sign-off of the sources: locked limits, design description and testbench
+# sign-off of the sources: locked limits, design description, testbench, coverage and mutants
 bench-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/sources
 
 # the README's test command
-ci: bench-signoff model-test cases-check ci-flow
+ci: bench-signoff model-test cases-check ci-flow own-checks own-checks-bad
+
+# own checks of the layout and the RTL, for what the sign-off command does not measure
+OWN_BUILD := build/own_checks
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+SRAM_MODELS := $(wildcard tb/models/*.v)
+OWN_BAD := tests/cases/own_checks
+
+# the last netlist and database of the flow that exist; either can be named on the command line
+SCAN_NETLIST ?= $(firstword $(wildcard $(FLOW_BUILD)/final/$(TOP).v) $(FLOW_BUILD)/place/placed.v)
+SLVT_LAYOUT ?= $(firstword $(wildcard $(FLOW_BUILD)/final/$(TOP).def $(FLOW_BUILD)/route/routed.def) $(PLACED_DEF))
+PORT_SKEW_DB ?= $(firstword $(wildcard $(FLOW_BUILD)/final/$(TOP).odb $(ROUTED_DB) $(CTS_DB)) $(CTS_DB))
+PORT_SKEW_SPEF ?= $(if $(findstring /final/,$(PORT_SKEW_DB)),$(FLOW_BUILD)/final/$(TOP).spef)
+CONGESTION_REPORT ?= $(FLOW_BUILD)/route/congestion.rpt
+
+# port-register skew: one session for each corner and mode, the SRAMs with their one view in all
+SKEW_CORNERS := slow typical fast
+SKEW_MODES := func shift
+SKEW_LIBS_slow = $(LIBS)
+SKEW_LIBS_typical = $(subst _SS_,_TT_,$(CELL_LIBS)) $(MEMORY_LIBS)
+SKEW_LIBS_fast = $(subst _SS_,_FF_,$(CELL_LIBS)) $(MEMORY_LIBS)
+SKEW_SDC_func = $(FUNC_SDC)
+SKEW_SDC_shift = $(SHIFT_SDC)
+
+# the checks that the stage reached allows
+OWN_CHECKS := reset-x scan-shift slvt-share $(if $(wildcard $(PORT_SKEW_DB)),port-skew) \
+  $(if $(wildcard $(CONGESTION_REPORT)),congestion)
+OWN_CHECKS_BAD := reset-x-bad scan-shift-bad slvt-share-bad $(if $(wildcard $(CTS_DB)),port-skew-bad) congestion-bad
+
+.PHONY: own-checks own-checks-bad reset-x reset-x-bad scan-shift scan-shift-bad slvt-share slvt-share-bad \
+  port-skew port-skew-bad congestion congestion-bad
+
+# every check runs, and the target fails if any of them does
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do echo "== $$check"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; done; \
+	  echo "own checks run: $(OWN_CHECKS)"; \
+	  echo "not run, the flow has not reached their stage: $(or $(filter-out $(OWN_CHECKS),port-skew congestion),none)"; \
+	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+own-checks-bad:
+	@failed=""; for check in $(OWN_CHECKS_BAD); do echo "== $$check"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; done; \
+	  echo "not run, the flow has not reached their stage: $(or $(filter-out $(OWN_CHECKS_BAD),port-skew-bad),none)"; \
+	  if [ -n "$$failed" ]; then echo "bad inputs not caught:$$failed"; exit 1; fi
+
+reset-x:
+	rm -rf $(OWN_BUILD)/reset && mkdir -p $(OWN_BUILD)/reset
+	@python3 scripts/reset_x.py prepare --design $(DESIGN_JSON) --models $(SRAM_MODELS) --out $(OWN_BUILD)/reset
+	@$(call RESET_SIMULATION,$(OWN_BUILD)/reset/files.f) > $(OWN_BUILD)/reset/sim.log 2>&1; \
+	  python3 scripts/reset_x.py check --status $$? --log $(OWN_BUILD)/reset/sim.log
+
+# the RTL with the reset of the decision output's valid register removed, in a copy
+reset-x-bad:
+	rm -rf $(OWN_BUILD)/reset_bad && mkdir -p $(OWN_BUILD)/reset_bad
+	cp -r rtl $(OWN_BUILD)/reset_bad/
+	sed -i -f $(OWN_BAD)/reset_bad.sed $(OWN_BUILD)/reset_bad/rtl/slb_decision.sv
+	! cmp -s rtl/slb_decision.sv $(OWN_BUILD)/reset_bad/rtl/slb_decision.sv
+	@python3 scripts/reset_x.py prepare --design $(DESIGN_JSON) --rtl-root $(OWN_BUILD)/reset_bad \
+	  --models $(SRAM_MODELS) --out $(OWN_BUILD)/reset_bad
+	@$(call RESET_SIMULATION,$(OWN_BUILD)/reset_bad/files.f) > $(OWN_BUILD)/reset_bad/sim.log 2>&1; \
+	  ! python3 scripts/reset_x.py check --status $$? --log $(OWN_BUILD)/reset_bad/sim.log --pending /dev/null \
+	  > $(OWN_BUILD)/reset_bad/check.log
+	@grep 'FAIL: reset_x_dec_tvalid: control output unknown' $(OWN_BUILD)/reset_bad/check.log
+
+scan-shift:
+	rm -rf $(OWN_BUILD)/scan && mkdir -p $(OWN_BUILD)/scan
+	@python3 scripts/scan_shift.py prepare --netlist $(SCAN_NETLIST) --cell-models $(CELL_MODELS) \
+	  --models $(SRAM_MODELS) --out $(OWN_BUILD)/scan
+	@$(call SCAN_SIMULATION,$(OWN_BUILD)/scan/files.f) > $(OWN_BUILD)/scan/sim.log 2>&1; \
+	  python3 scripts/scan_shift.py check --status $$? --log $(OWN_BUILD)/scan/sim.log --out $(OWN_BUILD)/scan
+
+# two copies of the netlist: chains 3 and 5 crossed at their 10th flop, which the trace must
+# find, and the scan enable of one flop of chain 7 tied low, which only the simulation shows
+scan-shift-bad:
+	rm -rf $(OWN_BUILD)/scan_bad && mkdir -p $(OWN_BUILD)/scan_bad/good $(OWN_BUILD)/scan_bad/cross $(OWN_BUILD)/scan_bad/cut
+	@python3 scripts/scan_shift.py prepare --netlist $(SCAN_NETLIST) --cell-models $(CELL_MODELS) \
+	  --models $(SRAM_MODELS) --out $(OWN_BUILD)/scan_bad/good > $(OWN_BUILD)/scan_bad/good/prepare.log
+	python3 $(OWN_BAD)/break_chain.py cross --netlist $(SCAN_NETLIST) --chains $(OWN_BUILD)/scan_bad/good/chains.json \
+	  --out $(OWN_BUILD)/scan_bad/cross/netlist.v
+	@! python3 scripts/scan_shift.py prepare --netlist $(OWN_BUILD)/scan_bad/cross/netlist.v --cell-models $(CELL_MODELS) \
+	  --models $(SRAM_MODELS) --out $(OWN_BUILD)/scan_bad/cross > $(OWN_BUILD)/scan_bad/cross/check.log
+	@grep 'FAIL: scan_shift: chain 3: ends on scan_out\[5\]' $(OWN_BUILD)/scan_bad/cross/check.log
+	python3 $(OWN_BAD)/break_chain.py cut --netlist $(SCAN_NETLIST) --chains $(OWN_BUILD)/scan_bad/good/chains.json \
+	  --out $(OWN_BUILD)/scan_bad/cut/netlist.v
+	@python3 scripts/scan_shift.py prepare --netlist $(OWN_BUILD)/scan_bad/cut/netlist.v --cell-models $(CELL_MODELS) \
+	  --models $(SRAM_MODELS) --out $(OWN_BUILD)/scan_bad/cut > $(OWN_BUILD)/scan_bad/cut/prepare.log
+	@$(call SCAN_SIMULATION,$(OWN_BUILD)/scan_bad/cut/files.f) > $(OWN_BUILD)/scan_bad/cut/sim.log 2>&1; \
+	  ! python3 scripts/scan_shift.py check --status $$? --log $(OWN_BUILD)/scan_bad/cut/sim.log \
+	  --out $(OWN_BUILD)/scan_bad/cut --pending /dev/null > $(OWN_BUILD)/scan_bad/cut/check.log
+	@grep 'FAIL: scan_shift_chain7: ' $(OWN_BUILD)/scan_bad/cut/check.log
+
+slvt-share:
+	@python3 scripts/slvt_share.py $(SLVT_LAYOUT)
+
+# nine cells, four of them SLVT, beside taps, fill, decap and a macro that must not be counted
+slvt-share-bad:
+	mkdir -p $(OWN_BUILD)
+	@! python3 scripts/slvt_share.py $(OWN_BAD)/slvt_bad.v --pending /dev/null > $(OWN_BUILD)/slvt_bad.log
+	@grep 'FAIL: slvt_share: 44.4% of cells are SLVT' $(OWN_BUILD)/slvt_bad.log
+
+port-skew:
+	rm -rf $(OWN_BUILD)/skew && mkdir -p $(OWN_BUILD)/skew
+	@echo "port-register skew on $(PORT_SKEW_DB), logs in $(OWN_BUILD)/skew"
+	@$(foreach corner,$(SKEW_CORNERS),$(foreach mode,$(SKEW_MODES), \
+	  SKEW_DB=$(PORT_SKEW_DB) SKEW_SPEF=$(PORT_SKEW_SPEF) SKEW_LIBS="$(SKEW_LIBS_$(corner))" SKEW_SDC=$(SKEW_SDC_$(mode)) \
+	  SKEW_CORNER=$(corner) SKEW_MODE=$(mode) SKEW_OUT=$(OWN_BUILD)/skew/$(corner)_$(mode).txt $(LAYOUT) scripts/port_skew.tcl \
+	  > $(OWN_BUILD)/skew/$(corner)_$(mode).log 2>&1 || { tail -n 20 $(OWN_BUILD)/skew/$(corner)_$(mode).log; exit 1; };))
+	@python3 scripts/port_skew.py $(foreach corner,$(SKEW_CORNERS),$(foreach mode,$(SKEW_MODES),$(OWN_BUILD)/skew/$(corner)_$(mode).txt))
+
+# the database after the clock tree with four delay cells ahead of one pass-through register's
+# clock pin; a routed one would leave their nets open, which extraction refuses
+port-skew-bad:
+	rm -rf $(OWN_BUILD)/skew_bad && mkdir -p $(OWN_BUILD)/skew_bad
+	@SKEW_DB=$(CTS_DB) SKEW_BAD_DB=$(OWN_BUILD)/skew_bad/skewed.odb $(LAYOUT) $(OWN_BAD)/skew_bad.tcl \
+	  > $(OWN_BUILD)/skew_bad/skewed.log 2>&1 || { tail -n 20 $(OWN_BUILD)/skew_bad/skewed.log; exit 1; }
+	@SKEW_DB=$(OWN_BUILD)/skew_bad/skewed.odb SKEW_LIBS="$(SKEW_LIBS_slow)" SKEW_SDC=$(FUNC_SDC) SKEW_CORNER=slow \
+	  SKEW_MODE=func SKEW_OUT=$(OWN_BUILD)/skew_bad/slow_func.txt $(LAYOUT) scripts/port_skew.tcl \
+	  > $(OWN_BUILD)/skew_bad/slow_func.log 2>&1 || { tail -n 20 $(OWN_BUILD)/skew_bad/slow_func.log; exit 1; }
+	@! python3 scripts/port_skew.py $(OWN_BUILD)/skew_bad/slow_func.txt --pending /dev/null > $(OWN_BUILD)/skew_bad/check.log
+	@grep 'FAIL: port_skew_slow: 1 core_clk registers in func lie over 30 ps' $(OWN_BUILD)/skew_bad/check.log
+
+congestion:
+	@python3 scripts/check_congestion.py $(CONGESTION_REPORT)
+
+# the router's report with channel_2 at 75% on M3 and 12 tracks of overflow in the macro row
+congestion-bad:
+	mkdir -p $(OWN_BUILD)
+	@! python3 scripts/check_congestion.py $(OWN_BAD)/congestion_bad.rpt --pending /dev/null > $(OWN_BUILD)/congestion_bad.log
+	@grep 'FAIL: congestion_channel_2: 75.0% of M3' $(OWN_BUILD)/congestion_bad.log
+	@grep 'FAIL: congestion_macro_row: 12 tracks of overflow' $(OWN_BUILD)/congestion_bad.log
+
+# the whole sign-off of a clean build: every stage to GDS, the sign-off command and the own checks;
+# both run, and the target fails if either fails
+.PHONY: signoff
+signoff: final
+	@status=0; signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) || status=1; \
+	  $(MAKE) --no-print-directory own-checks || status=1; exit $$status

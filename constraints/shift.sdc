@@ -65,3 +65,12 @@ set_input_delay {*}$scan_apb_arrival -max 4000 $apb_inputs
 set_input_delay {*}$scan_apb_arrival -min 0 $apb_inputs
 set_output_delay {*}$scan_apb_arrival -max 4000 $apb_outputs
 set_output_delay {*}$scan_apb_arrival -min 0 $apb_outputs
+
+# scan_clk and scan_pclk come from separate tester channels and no chain crosses between them. The
+# functional crossings between the two domains go through synchronizers and held handshake data, and
+# in shift the flops on them take their scan inputs, so the paths are bounded to one scan period, as
+# in functional mode, and have no hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks scan_pclk]
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks scan_pclk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks scan_pclk] -to [get_clocks scan_clk]
+set_false_path -hold -from [get_clocks scan_pclk] -to [get_clocks scan_clk]

@@ -12,6 +12,16 @@ CELL_LIBS := $(foreach vt,$(THRESHOLDS), \
 MEMORIES := fakeram7_256x256 fakeram_256x128 fakeram7_64x28
 MEMORY_LIBS := $(foreach memory,$(MEMORIES),$(KIT_LIB_DIR)/$(memory).lib)
 LIBS := $(CELL_LIBS) $(MEMORY_LIBS)
+# the SRAMs have one typical view; the fast corner reads a run-time copy under another library name
+FAST_MEMORY_LIBS = $(foreach memory,$(MEMORIES),$(FLOW_BUILD)/libs/$(memory)_fast.lib)
+FAST_LIBS = $(foreach vt,$(THRESHOLDS), \
+  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz) $(FAST_MEMORY_LIBS)
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 LEFS := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach memory,$(MEMORIES),$(KIT_LEF_DIR)/$(memory).lef)
@@ -24,7 +34,17 @@ RTL_INCLUDES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(ope
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
+# open tools
+KLAYOUT := klayout
+OPENROAD := openroad
+
 # runs
 THREADS := 8
 PLACE_DENSITY := 0.40
+
+# clock tree, in ps: sink slew aimed at the slow corner, skew bound over the whole tree
+CLOCK_SLEW := 50
+CLOCK_SKEW := 25
+SETUP_MARGIN := 10
+HOLD_MARGIN := 15
 FLOW_BUILD := build/flow

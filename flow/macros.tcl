@@ -1,13 +1,18 @@
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
+# without -exact the macro's pins are brought onto their routing tracks; the plan's places are on
+# the row grid, and the park store's M4 pins lie 6 nm off track there, which leaves them no access point
 foreach place $macro_places {
   lassign $place name x y orientation
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   [$block findInst $name] setPlacementStatus FIRM
+  set placed [[$block findInst $name] getLocation]
+  puts [format "macro %s at %.3f %.3f, planned %.3f %.3f" $name [expr {[lindex $placed 0] / double($dbu)}] \
+    [expr {[lindex $placed 1] / double($dbu)}] $x $y]
 }
 
 # keep-out around every macro, so the rows and cells leave room for the pin escapes
-set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round($macro_halo * $dbu)}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue

@@ -7,6 +7,10 @@ if {[info exists ::env(FLOW_HOOK)]} { source $::env(FLOW_HOOK) }
 set_thread_count $::env(FLOW_THREADS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# every switching port gets its own buffer, placed by the port, so that the port budgets see one
+# known driver and load; scan_en, under case analysis, gets its buffer tree from repair below
+buffer_ports -inputs -outputs
+
 global_placement -timing_driven -density $::env(FLOW_DENSITY)
 
 source $::env(FLOW_DIR)/scan_stitch.tcl

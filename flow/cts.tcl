@@ -1,0 +1,110 @@
+source $::env(FLOW_DIR)/read_design.tcl
+read_db $::env(FLOW_PLACED)
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/checks.tcl
+if {[info exists ::env(FLOW_HOOK)]} { source $::env(FLOW_HOOK) }
+set_thread_count $::env(FLOW_THREADS)
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# clock wires are routed on M5 and above, so the tree is priced at M5's resistance, not the platform's mean
+set_wire_rc -clock -layer M5
+
+# the clock port behind a net, through the buffers of the tree
+proc clock_port {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [set input [$driver findITerm A]] eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+}
+
+# the tree builder puts SRAMs on a macro tree of their own, clocked well ahead of the registers,
+# so their clock pins leave the net while the register tree is built
+set block [ord::get_db_block]
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  lappend memory_clocks $pin [clock_port [$pin getNet]]
+  $pin disconnect
+}
+
+clock_tree_synthesis -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx12f_ASAP7_75t_L -max_sink_slew $::env(FLOW_CLOCK_SLEW) -max_skew $::env(FLOW_CLOCK_SKEW) \
+  -apply_ndr none
+
+# each SRAM joins the leaf net whose driver is nearest its clock pin, so it is clocked with the
+# registers that feed it and read it
+proc leaf_nets {block} {
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[$iterm getInst] getMaster] ne "" && [[[$iterm getInst] getMaster] isSequential]} {
+        incr registers
+      }
+    }
+    if {$driver ne "" && $registers > 0} { lappend leaves [list $net $driver] }
+  }
+  return $leaves
+}
+
+set leaves [leaf_nets $block]
+foreach {pin port} $memory_clocks {
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance inf
+  foreach leaf $leaves {
+    lassign $leaf net driver
+    if {[clock_port $net] ne $port} continue
+    set box [$driver getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $pin connect $best
+  puts "clock of [[$pin getInst] getName] on [$best getName], driver [expr {$best_distance / 1000.0}] um away"
+}
+estimate_parasitics -placement
+repair_clock_nets
+
+# port budgets follow the built tree from here on
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+report_clock_skew -digits 1
+report_clock_min_period
+
+repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+foreach corner {slow fast} {
+  report_checks -path_delay min_max -corner $corner -group_path_count 1 -format end -digits 1
+}
+report_clock_skew -digits 1
+report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -format full_clock_expanded -digits 1 > $::env(FLOW_OUT)/setup.rpt
+report_checks -path_delay min -group_path_count 30 -endpoint_path_count 1 -format full_clock_expanded -digits 1 > $::env(FLOW_OUT)/hold.rpt
+report_checks -path_delay max -group_path_count 200000 -endpoint_path_count 1 -format summary -digits 1 > $::env(FLOW_OUT)/setup_ends.rpt
+report_design_area
+
+write_db $::env(FLOW_OUT)/cts.odb

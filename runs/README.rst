@@ -1,0 +1,134 @@
+Runs
+====
+
+Each row is one run of the flow on the A-step layout (925.9 ps), from a clean build folder with
+``make`` up to the stage named. Slack figures up to the route stage are the layout tool's own, on
+its estimated or extracted wires, at the slow corner for setup and the fast corner for hold. Rows
+marked sign-off are from ``signoff run``, which extracts afresh and times each mode and corner in
+its own session. The SRAMs have only a typical view, so every figure on an SRAM path is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``make place``
+     - global placement, scan stitched
+     - +35.9
+     - 0
+     - not timed (ideal clocks)
+     - not routed
+     - not routed
+     - 38,521
+   * - ``make cts``
+     - clock tree, repair at SS and FF
+     - +7.7
+     - 0
+     - +15.0
+     - not routed
+     - not routed
+     - 39,278
+   * - ``make route``, macros placed exactly
+     - detailed route stopped (no pin access on the park store)
+     - +10.6 (global routes)
+     - 0
+     - +15.0
+     - 0
+     - not reached
+     - not written
+   * - ``make route``, park store on track
+     - detailed route left violations
+     - +10.6 (global routes)
+     - 0
+     - +15.0
+     - 0
+     - 87 router markers
+     - not written
+   * - ``make route final``, capacity kept at pin edges
+     - routed, filled, GDS
+     - +17.0 (extracted)
+     - 0
+     - +7.4 (extracted)
+     - 0
+     - 0 router markers
+     - 39,463
+   * - ``signoff run`` on that layout (not ended, see below)
+     - sign-off
+     - +15.6 (func, SS)
+     - 0 (func, SS)
+     - +13.5 (func, FF); -89.5 (shift, FF)
+     - 0
+     - not reached
+     - 39,463
+
+Area is the layout tool's design area (standard cells and macros, without fill). The route runs
+are recorded in ``route_pin_edges.rst``.
+
+Sign-off
+--------
+
+One whole ``signoff run`` was started on the routed layout of the last row, with 6 cores. Its
+timing runs one mode and corner at a time, about ten minutes each at this size. The checks that
+had ended when this table was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure or cause
+   * - lock, design, bench, coverage, size, equiv, rtl, grid, mutants, gatesim
+     - pass
+     - rtl rests on 20,000 random cycles for 229 of 48,964 compare points
+   * - crossings
+     - pass
+     - every crossing of the functional mode matches an entry; shift is not searched
+   * - structure
+     - fail, then pass
+     - 19 constant decision bits and 36 unread inputs were not listed; with the two
+       ``[[allow]]`` entries that the interface specification supports, ``--only structure``
+       passes
+   * - antenna
+     - not applicable
+     - the kit has no antenna rules
+   * - setup, func, SS
+     - met
+     - +15.6 ps (``u_hash.s2_bank`` to the bank SRAMs' inputs)
+   * - hold, func, SS and FF
+     - met
+     - +17.2 ps at SS (``pt_in_data`` into the first pass-through stage), +13.5 ps at FF
+   * - setup and hold, func, TT
+     - met
+     - +140.6 ps and +7.1 ps
+   * - setup, func, FF
+     - met
+     - +700 ps
+   * - hold, shift, SS, TT and FF
+     - missed
+     - -132.5 ps at SS, -105.1 ps at TT, -89.5 ps at FF, 149 of 32,964 endpoints at each
+   * - electrical
+     - fail
+     - 375 ports meet logic with no buffer between (port_buffers); the flow inserts no port
+       buffers
+   * - parasitics, corners, power, placement
+     - pass
+     - power and IR rest on the SRAM powers of the locked limits, so they are estimates
+
+The shift-mode hold misses are all between ``scan_pclk`` and ``scan_clk``: the APB-side
+registers of the command handshake (``request_address``, ``data``, ``request_toggle``) into
+their core-side registers (``cmd_map_address``, ``cmd_data``, ``u_request_sync.meta``). The
+shift constraints create both scan clocks from the functional clock ports but give them no
+exception between them, so these paths, which no scan chain uses, are timed as synchronous. The
+functional constraints bound the same paths by ``set_max_delay`` with no hold check. The flow
+repairs hold in the functional mode only, so it never saw them.
+
+The clocks, IR, macros, routing, DRC and LVS checks had not ended when this table was written,
+so the run has no verdict here yet. It already fails on structure (mended in the configuration
+since), electrical and shift-mode hold.
