@@ -67,9 +67,18 @@ estimate.
      - 0
      - not reached
      - 39,463
+   * - ``make final`` with port buffers (``build/flow_b``)
+     - routed, filled, GDS
+     - +23.6 (extracted)
+     - 0
+     - +11.4 (extracted)
+     - 304 tracks in the first global route, 0 after repair
+     - 0 router markers
+     - 39,500
 
 Area is the layout tool's design area (standard cells and macros, without fill). The route runs
-are recorded in ``route_pin_edges.rst``.
+are recorded in ``route_pin_edges.rst``, and the port buffers and scan-clock constraints in
+``port_buffers_scan_hold.rst``.
 
 Sign-off
 --------

@@ -9,28 +9,38 @@ dispatcher. A 580-signal payload stream passes through it in exactly two cycles.
 one flat block on ASAP7 with 11 SRAM macros, implemented at 1.08 GHz (A-step) and to be
 raised to 1.125 GHz by timing ECO (B-step).
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-**Status: not signed off.** The design has been carried through global placement on
-its floorplan; clock tree, routing and the whole sign-off run are the next work. Open
-items are listed in `signoff/pending`.
+**Status: not signed off.** The A-step layout is routed with no router marker and
+merged to GDS; its whole sign-off run and the open items are listed in `signoff/pending`
+and `runs/`. The B-step ECO has not started.
+
+RTL freeze is declared at commit eb15dc4. A later change of `rtl/` needs a reason from
+a report, a review or a failing test, recorded in `runs/` or `doc/design_review.rst`.
 
 ## Targets and results
 
+Figures come from the runs named; "layout tool" figures are the flow's own, the others
+the sign-off command's or the project's own checks. Paths through the SRAMs rest on their
+typical-only views and are estimates.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, A-step | 1.08 GHz (925.9 ps) | +29 ps worst setup slack at SS after global placement, ideal clocks | `make place` at commit b874ea5 |
+| Core clock, A-step | 1.08 GHz (925.9 ps) at SS, hold met at SS and FF | setup +23.6 ps at SS, hold +11.4 ps at FF, after extraction (layout tool) | `make final` at commit 1a3c2f0 (port buffers) |
 | Core clock, B-step | 1.125 GHz (888.8 ps) by ECO | not started | |
 | Throughput | 1,000 descriptors per 1,000 cycles | 1,000 | bench run `workload` |
 | Hit-path latency | at most 9 cycles | 8 cycles | bench run `workload` |
-| Cells | about 50,000 (limit 100,000) | 70,688 after synthesis at `PARK_DEPTH` 24 | `make synth` |
-| Outline and utilization | about 2.2:1, 48% | 2.17:1 die (2.20:1 core), 48.0% | `make check-floorplan` |
-| Global route overflow | none | 0 in every channel | `make route` (global only) |
-| SLVT share | at most 35% of cells | 21.2% after placement | `make place` |
+| Release of a parked decision | within 32 cycles | at most 20 cycles | bench run `park` |
+| Cells | about 50,000 (limit 100,000) | 70,688 after synthesis at `PARK_DEPTH` 24; 96,305 placed with scan, port and repair buffers | `make synth`, own SLVT check |
+| Outline and utilization | about 2.2:1, 48% | core 2.19:1, 48.0% at the floorplan | `make check-floorplan` |
+| SLVT share | at most 35% of cells | 24.2% | own check on the routed layout |
+| Port-register skew | within 30 ps of the mean | +21.6 ps worst, every corner and mode | own check on the final database |
+| Scan chains | 15 on `clk`, 1 on `pclk`, shift through each | 16 chains, 15,261 flops, every bit shifted out | own check on the final netlist |
+| Reset | no control output unknown after reset | none unknown | own four-state simulation |
+| Routing congestion | no overflow; own bound of 70% a channel | first global route 304 tracks over, centre channel 80% on M5; 0 router markers after detailed route | own check, open item |
 | Coverage | 90% of lines and branches | 100% and 100% | `signoff run --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 24 of 30 (miss), control passed | `signoff run --only mutants` |
-| Static IR drop | 3% per rail | not measured yet | |
-| Hold at SS and FF | met | not measured yet (no clock tree) | |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff run --only mutants` |
+| Static IR drop | 3% per rail | see `runs/README.rst` | whole sign-off run |
 
 ## Building and testing
 
@@ -43,12 +53,15 @@ the testbench (`signoff run signoff/daetra_slb.toml --only lock,design,bench`), 
 reference model's tests, a check that the committed test cases are what the generator
 writes, and the flow through global placement: synthesis, floorplan, placement with
 scan stitching, an equivalence proof of the placed netlist against the RTL, the early
-sign-off of the constraints and taps, and the floorplan check. It takes about ten
-minutes on 8 threads.
+sign-off of the constraints and taps, the floorplan check, and the own checks that apply
+at placement (scan shift, reset, SLVT share), each also shown to fail on its bad input. It
+took 9.5 minutes on a clean checkout.
 
-Other targets: `make model` runs the Murphi protocol models (outside CI),
-`make cases` regenerates the test cases, `make route` runs the global route and writes
-the congestion report per channel.
+`make signoff` builds every stage from synthesis to GDS (`synth`, `floorplan`,
+`place`, `cts`, `route`, `final`) and runs the whole sign-off command and every own
+check; it takes about an hour and a half, most of it in the sign-off command's timing.
+`make model` runs the Murphi protocol models (outside CI), and `make cases` regenerates
+the test cases.
 
 `build/` is a link to a folder under `/var/cache` on the development machines; a clean
 checkout creates an ordinary folder.
