@@ -26,7 +26,7 @@ typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, A-step | 1.08 GHz (925.9 ps) at SS, hold met at SS and FF | setup +23.6 ps at SS, hold +11.4 ps at FF, after extraction (layout tool) | `make final` at commit 1a3c2f0 (port buffers) |
+| Core clock, A-step | 1.08 GHz (925.9 ps) at SS, hold met at SS and FF | setup +23.6 ps at SS, hold +11.4 ps at FF, after extraction (layout tool) | `make final` at commit bc5b911 (port buffers) |
 | Core clock, B-step | 1.125 GHz (888.8 ps) by ECO | not started | |
 | Throughput | 1,000 descriptors per 1,000 cycles | 1,000 | bench run `workload` |
 | Hit-path latency | at most 9 cycles | 8 cycles | bench run `workload` |
