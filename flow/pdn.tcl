@@ -10,14 +10,17 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 20.0 -offset 5.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# M8 runs parallel to M6, so it drops to the M5 straps; the cut pitches are wider than the
-# defaults, which break the via spacing rules above M6
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# M6 reaches M8 through sparse M7 straps. A via stack straight from M5 to M8 left M6 landing
+# pads merged with the M6 straps (M6.W.2) and M7 pads too small for their V7 (V7.M7.EN.1). The
+# cut pitches are wider than the defaults, which break the via spacing rules above M6.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAMs: their M4 supply pins join M5 straps over the macro
