@@ -76,9 +76,26 @@ estimate.
      - 0 router markers
      - 39,500
 
+   * - ``signoff run`` whole on that layout (not ended, see ``signoff_whole_b.rst``)
+     - sign-off
+     - met in every mode and corner
+     - 0
+     - met in every mode and corner
+     - 304 tracks, first global route
+     - 323 M6.W.2 and 65 V7.M7.EN.1 markers
+     - 39,500
+   * - ``make final`` with M7 straps (``build/flow_c``), ``signoff run --only drc,lvs,routing,grid``
+     - routed, filled, GDS
+     - +22.5 (extracted)
+     - 0
+     - +4.0 (extracted)
+     - first global route, see the congestion check
+     - 0 (DRC, LVS, routing and grid pass)
+     - 39,539
+
 Area is the layout tool's design area (standard cells and macros, without fill). The route runs
-are recorded in ``route_pin_edges.rst``, and the port buffers and scan-clock constraints in
-``port_buffers_scan_hold.rst``.
+are recorded in ``route_pin_edges.rst``, the port buffers and scan-clock constraints in
+``port_buffers_scan_hold.rst``, and the whole run on them in ``signoff_whole_b.rst``.
 
 Sign-off
 --------
