@@ -21,3 +21,12 @@ EQUIVALENCE_GOLDEN_X = $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ
 EQUIVALENCE_JOB = sed -e 's|@LIBS@|$(foreach lib,$(LIBS),$(lib),)|; s|,\]|]|' -e 's|@TOP@|$(TOP)|g' \
   -e 's|@THREADS@|$(THREADS)|' -e "s|@GOLDEN_X@|$(EQUIVALENCE_GOLDEN_X)|" tools/equivalence.yaml > $(EQUIVALENCE_DIR)/job.yaml
 EQUIVALENCE = cd "$$(realpath $(EQUIVALENCE_DIR))" && eqcheck --config job.yaml
+
+# timing models: the model leaves out the exceptions that end on a clock (the crossings between
+# core_clk and apb_clk), which bound register-to-register paths only and no port arc
+LAYOUT_VIEWS = $(LAYOUT) --allow LPN-0006
+
+# B-step: the layout tool with the B-step constraints, and for the ECO rounds the ECO hook. The
+# rounds check antennas after routing, and the kit has no antenna rules (ANT-9700).
+ECO_FINAL_LAYOUT = $(subst FLOW_SDC=$(FUNC_SDC),FLOW_SDC=$(ECO_SDC),$(LAYOUT))
+ECO_LAYOUT = FLOW_ECO_HOOK=tools/eco_hook.tcl $(ECO_FINAL_LAYOUT) --allow ANT-9700
