@@ -16,9 +16,45 @@ SIGNOFF_CONFIG ?= signoff/daetra_slb.toml
 
 .PHONY: synth floorplan place cts route final equivalence early check-floorplan check-floorplan-bad ci-flow
 
+# content stamps: a stage's stamp holds a hash of its scripts, its settings and the stamp of the
+# stage before, and is written again only when that hash changes, so that a stage runs again when
+# the content of its inputs changes, not their dates
+STAMPS = $(FLOW_BUILD)/stamps
+stamp = @mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new; \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(SYNTHESIS))
+
+$(STAMPS)/floorplan: $(STAMPS)/synth FORCE
+	$(call stamp,$< tools/layout_hook.tcl flow/floorplan.py flow/floorplan.tcl flow/macros.tcl flow/taps.tcl \
+	  flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl flow/checks.tcl flow/read_design.tcl,$(LAYOUT))
+
+$(STAMPS)/place: $(STAMPS)/floorplan FORCE
+	$(call stamp,$< flow/place.tcl flow/scan_stitch.tcl,$(LAYOUT))
+
+$(STAMPS)/cts: $(STAMPS)/place FORCE
+	$(call stamp,$< flow/cts.tcl,$(FAST_LIBS) $(CLOCK_SLEW) $(CLOCK_SKEW) $(SETUP_MARGIN) $(HOLD_MARGIN))
+
+$(STAMPS)/route: $(STAMPS)/cts FORCE
+	$(call stamp,$< flow/route.tcl flow/congestion.tcl,$(SETUP_MARGIN) $(HOLD_MARGIN))
+
+$(STAMPS)/final: $(STAMPS)/route FORCE
+	$(call stamp,$< flow/final.tcl flow/gds.py,$(CELL_GDS))
+
+$(STAMPS)/eco: $(STAMPS)/final FORCE
+	$(call stamp,$< eco/eco.tcl tools/eco_hook.tcl $(ECO_SDC),$(ECO_LAYOUT) $(ECO_ROUNDS) $(ECO_TOUCH_PERCENT) \
+	  $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+
+$(STAMPS)/eco_final: $(STAMPS)/eco FORCE
+	$(call stamp,$< flow/final.tcl flow/gds.py,$(CELL_GDS))
+
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl flow/config.mk tools/tools.mk
+$(SYNTH_NETLIST): $(STAMPS)/synth
 	rm -rf $(@D) && mkdir -p $(@D)
 	@echo "synthesis of $(TOP), log in $(@D)/synth.log"
 	@$(SYNTHESIS) > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
@@ -27,8 +63,7 @@ $(SYNTH_NETLIST): $(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl flow/c
 
 floorplan: $(FLOORPLAN_DB)
 
-$(FLOORPLAN_DB): $(SYNTH_NETLIST) tools/layout_hook.tcl flow/floorplan.py flow/floorplan.tcl flow/macros.tcl flow/taps.tcl \
-    flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl flow/checks.tcl flow/read_design.tcl
+$(FLOORPLAN_DB): $(STAMPS)/floorplan | $(SYNTH_NETLIST)
 	rm -rf $(@D) && mkdir -p $(@D)
 	@python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --lef $(LEFS) --tcl $(PLAN) --json $(@D)/plan.json
 	@echo "floorplan, log in $(@D)/floorplan.log"
@@ -37,7 +72,7 @@ $(FLOORPLAN_DB): $(SYNTH_NETLIST) tools/layout_hook.tcl flow/floorplan.py flow/f
 
 place: $(PLACED_DEF)
 
-$(PLACED_DEF): $(FLOORPLAN_DB) flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/config.mk tools/tools.mk
+$(PLACED_DEF): $(STAMPS)/place | $(FLOORPLAN_DB)
 	rm -rf $(@D) && mkdir -p $(@D)
 	@echo "global placement and scan stitching, log in $(@D)/place.log"
 	@FLOW_STAGE=place FLOW_FLOORPLAN=$(FLOORPLAN_DB) FLOW_OUT=$(@D) $(LAYOUT) flow/place.tcl \
@@ -53,7 +88,7 @@ $(FLOW_BUILD)/libs/%_fast.lib: $(KIT_LIB_DIR)/%.lib
 	mkdir -p $(@D)
 	sed -e 's/^library *( *$* *)/library ($*_fast)/' $< > $@
 
-$(CTS_DB): $(PLACED_DEF) $(FAST_MEMORY_LIBS) flow/cts.tcl flow/read_design.tcl flow/config.mk
+$(CTS_DB): $(STAMPS)/cts | $(PLACED_DEF) $(FAST_MEMORY_LIBS)
 	rm -rf $(@D) && mkdir -p $(@D)
 	@echo "clock tree and timing repair, log in $(@D)/cts.log"
 	@FLOW_STAGE=cts FLOW_PLACED=$(FLOW_BUILD)/place/placed.odb FLOW_OUT=$(@D) FLOW_FAST_LIBS="$(FAST_LIBS)" \
@@ -66,7 +101,7 @@ $(CTS_DB): $(PLACED_DEF) $(FAST_MEMORY_LIBS) flow/cts.tcl flow/read_design.tcl f
 
 route: $(ROUTED_DB)
 
-$(ROUTED_DB): $(CTS_DB) flow/route.tcl flow/congestion.tcl
+$(ROUTED_DB): $(STAMPS)/route | $(CTS_DB)
 	rm -rf $(@D) && mkdir -p $(@D)
 	@echo "global route, repair, detailed route and fill, log in $(@D)/route.log"
 	@FLOW_STAGE=route FLOW_CTS=$(CTS_DB) FLOW_PLAN=$(PLAN) FLOW_OUT=$(@D) FLOW_FAST_LIBS="$(FAST_LIBS)" \
@@ -77,7 +112,7 @@ $(ROUTED_DB): $(CTS_DB) flow/route.tcl flow/congestion.tcl
 
 final: $(FINAL_GDS) doc/layout.png
 
-$(FINAL_GDS): $(ROUTED_DB) flow/final.tcl flow/gds.py flow/picture.tcl
+$(FINAL_GDS): $(STAMPS)/final | $(ROUTED_DB)
 	rm -rf $(@D) && mkdir -p $(@D)
 	@echo "final database, netlist, parasitics and timing, log in $(@D)/final.log"
 	@FLOW_STAGE=final FLOW_ROUTED=$(ROUTED_DB) FLOW_OUT=$(@D) FLOW_FAST_LIBS="$(FAST_LIBS)" $(LAYOUT) flow/final.tcl \
@@ -90,7 +125,7 @@ $(FINAL_GDS): $(ROUTED_DB) flow/final.tcl flow/gds.py flow/picture.tcl
 	tail -n 1 $(@D)/gds.log
 
 # a small picture for the documents and a large one in the build folder
-doc/layout.png: $(FINAL_GDS)
+doc/layout.png: $(FINAL_GDS) flow/picture.tcl
 	@echo "layout pictures, log in $(FLOW_BUILD)/final/picture.log"
 	@QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(LEFS)" FLOW_DEF=$(FLOW_BUILD)/final/$(TOP).def \
 	  FLOW_PICTURES="$(FLOW_BUILD)/final/layout.png 640 $(FLOW_BUILD)/final/layout_large.png 4000" \
@@ -98,6 +133,64 @@ doc/layout.png: $(FINAL_GDS)
 	  || { tail -n 30 $(FLOW_BUILD)/final/picture.log; exit 1; }
 	@size=$$(stat -c %s $(FLOW_BUILD)/final/layout.png); echo "small picture $$size bytes"; test $$size -lt 300000
 	cp $(FLOW_BUILD)/final/layout.png $@
+
+# B-step: timing ECO rounds on the routed A-step layout, then the same final stage under the
+# B-step constraints
+ECO_DB := $(FLOW_BUILD)/eco/eco.odb
+ECO_GDS := $(FLOW_BUILD)/eco_final/$(TOP).gds
+
+.PHONY: eco eco-final
+eco: $(ECO_DB)
+
+$(ECO_DB): $(STAMPS)/eco | $(FINAL_GDS)
+	rm -rf $(@D) && mkdir -p $(@D)
+	@echo "timing ECO at 888.8 ps, log in $(@D)/eco.log"
+	@FLOW_STAGE=eco ECO_START=$(FLOW_BUILD)/final/$(TOP).odb FLOW_OUT=$(@D) FLOW_FAST_LIBS="$(FAST_LIBS)" \
+	  ECO_ROUNDS=$(ECO_ROUNDS) ECO_TOUCH_PERCENT=$(ECO_TOUCH_PERCENT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(ECO_LAYOUT) eco/eco.tcl \
+	  > $(@D)/eco.log 2>&1 || { tail -n 30 $(@D)/eco.log; exit 1; }
+	cat $(@D)/rounds.csv
+
+eco-final: $(ECO_GDS)
+
+$(ECO_GDS): $(STAMPS)/eco_final | $(ECO_DB)
+	rm -rf $(@D) && mkdir -p $(@D)
+	@echo "B-step final database, netlist, parasitics and timing, log in $(@D)/final.log"
+	@FLOW_STAGE=final FLOW_ROUTED=$(ECO_DB) FLOW_OUT=$(@D) FLOW_FAST_LIBS="$(FAST_LIBS)" $(ECO_FINAL_LAYOUT) \
+	  flow/final.tcl > $(@D)/final.log 2>&1 || { tail -n 30 $(@D)/final.log; exit 1; }
+	grep -E '^(corner|worst slack|tns)|\((MET|VIOLATED)\)' $(@D)/final.log
+	@echo "GDS merge, log in $(@D)/gds.log"
+	@$(KLAYOUT) -zz -r flow/gds.py -rd design=$(@D)/$(TOP).def -rd lefs="$(LEFS)" -rd cells="$(CELL_GDS)" \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$@.part > $(@D)/gds.log 2>&1 || { tail -n 30 $(@D)/gds.log; exit 1; }
+	mv $@.part $@
+	tail -n 1 $(@D)/gds.log
+
+# hand-off views of the final layout: netlist, parasitics, GDS, constraints by mode, the abstract
+# and a timing model for each corner. The models are written from the functional constraints
+# without their driving cells, which would otherwise be counted into every arc of the model.
+VIEWS := $(FLOW_BUILD)/views
+VIEW_CORNERS := slow typical fast
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(VIEWS)/$(TOP).lef
+
+.PHONY: views
+views: $(VIEW_FILES)
+	cp $(FLOW_BUILD)/final/$(TOP).v $(FLOW_BUILD)/final/$(TOP).spef $(FINAL_GDS) $(VIEWS)/
+	cp $(FUNC_SDC) $(VIEWS)/$(TOP)_func.sdc
+	cp $(SHIFT_SDC) $(VIEWS)/$(TOP)_shift.sdc
+	ls -l $(VIEWS)
+
+$(VIEWS)/$(TOP).sdc: $(FUNC_SDC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/$(TOP).lef: $(VIEWS)/$(TOP)_slow.lib
+
+$(VIEWS)/$(TOP)_%.lib: $(FINAL_GDS) $(VIEWS)/$(TOP).sdc flow/views.tcl
+	@echo "timing model at the $* corner, log in $(VIEWS)/$*.log"
+	@FLOW_FINAL=$(FLOW_BUILD)/final/$(TOP).odb FLOW_OUT=$(VIEWS) VIEW_CORNER=$* VIEW_LIBS="$(SKEW_LIBS_$*)" \
+	  VIEW_SDC=$(VIEWS)/$(TOP).sdc VIEW_SPEF=$(FLOW_BUILD)/final/$(TOP).spef FLOW_STAGE=views $(LAYOUT_VIEWS) flow/views.tcl \
+	  > $(VIEWS)/$*.log 2>&1 || { tail -n 30 $(VIEWS)/$*.log; exit 1; }
+	@grep -c 'timing() *{' $@
 
 equivalence: $(PLACED_DEF)
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/reference $(EQUIVALENCE_DIR)/netlist

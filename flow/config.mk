@@ -48,3 +48,11 @@ CLOCK_SKEW := 25
 SETUP_MARGIN := 10
 HOLD_MARGIN := 15
 FLOW_BUILD := build/flow
+
+# B-step timing ECO on the routed A-step layout, at 888.8 ps; margins in ps. The setup margin covers
+# the layout tool's extraction, which read setup 8 ps better than the sign-off run on the A-step.
+ECO_SDC := constraints/func_b.sdc
+ECO_ROUNDS := 6
+ECO_TOUCH_PERCENT := 4
+ECO_SETUP_MARGIN := 15
+ECO_HOLD_MARGIN := 10

@@ -16,9 +16,10 @@ global_placement -timing_driven -density $::env(FLOW_DENSITY)
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # scan_en needs a buffer tree too, though it is held by case analysis; the hook may add the option
-# that lets repair buffer such nets
+# that lets repair buffer such nets. The slew margin leaves room for the routed wires, which took
+# the far end of the scan_en tree from the limit to 2% over it.
 if {![info exists ::repair_design_options]} { set ::repair_design_options {} }
-repair_design {*}$::repair_design_options
+repair_design -slew_margin 10 {*}$::repair_design_options
 repair_timing -setup
 detailed_placement
 check_placement -verbose

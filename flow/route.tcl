@@ -9,6 +9,25 @@ if {[info exists ::env(FLOW_HOOK)]} { source $::env(FLOW_HOOK) }
 set_thread_count $::env(FLOW_THREADS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# usage and overflow by region: the five pin channels, the bands and the macro row. They are read
+# from a first route that keeps no capacity back, so they give the nets' demand on the tracks that
+# exist; the router counts a reserved track as a used one.
+source $::env(FLOW_PLAN)
+source $::env(FLOW_DIR)/congestion.tcl
+lassign $macro_row row_x0 row_bottom row_x1 row_top
+set regions {}
+set index 0
+foreach channel $channels {
+  lappend regions channel_$index $channel
+  incr index
+}
+lassign $core_area core_x0 core_y0 core_x1 core_y1
+lappend regions south_band [list $core_x0 $core_y0 $core_x1 $row_bottom]
+lappend regions macro_row [list $core_x0 $row_bottom $core_x1 $row_top]
+lappend regions north_band [list $core_x0 $row_top $core_x1 $core_y1]
+global_route -congestion_report_file $::env(FLOW_OUT)/overflow_demand.rpt
+region_congestion $regions $::env(FLOW_OUT)/congestion.rpt
+
 # the detailed router left shorts on M5 and M6 where the read data of banks 2 and 3 leaves their
 # pin edges, though global routing showed no overflow there; global routing therefore keeps some
 # capacity back on every layer and more in a strip outside each macro's pin edge
@@ -33,22 +52,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -congestion_report_file $::env(FLOW_OUT)/overflow.rpt -verbose
-
-# usage and overflow by region: the five pin channels, the bands and the macro row
-source $::env(FLOW_PLAN)
-source $::env(FLOW_DIR)/congestion.tcl
-lassign $macro_row row_x0 row_bottom row_x1 row_top
-set regions {}
-set index 0
-foreach channel $channels {
-  lappend regions channel_$index $channel
-  incr index
-}
-lassign $core_area core_x0 core_y0 core_x1 core_y1
-lappend regions south_band [list $core_x0 $core_y0 $core_x1 $row_bottom]
-lappend regions macro_row [list $core_x0 $row_bottom $core_x1 $row_top]
-lappend regions north_band [list $core_x0 $row_top $core_x1 $core_y1]
-region_congestion $regions $::env(FLOW_OUT)/congestion.rpt
+region_congestion $regions $::env(FLOW_OUT)/congestion_reserved.rpt
 
 estimate_parasitics -global_routing
 puts "global route"
@@ -59,7 +63,7 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -forma
 
 # repair on the global routes; moved and new cells are routed again before the detailed route
 global_route -start_incremental
-repair_design {*}$::repair_design_options
+repair_design -slew_margin 10 {*}$::repair_design_options
 repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
 detailed_placement

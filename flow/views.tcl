@@ -1,0 +1,22 @@
+foreach lef $::env(FLOW_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(FLOW_FINAL)
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(VIEW_SPEF)
+set_thread_count $::env(FLOW_THREADS)
+
+# one corner a session, since with several loaded the fast view takes the slow clock-to-output
+set name $::env(FLOW_OUT)/$::env(FLOW_TOP)
+write_timing_model -library_name $::env(FLOW_TOP)_$::env(VIEW_CORNER) ${name}_$::env(VIEW_CORNER).lib
+puts "wrote ${name}_$::env(VIEW_CORNER).lib"
+
+if {$::env(VIEW_CORNER) eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $name.lef
+  puts "wrote $name.lef"
+}
