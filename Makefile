@@ -285,6 +285,7 @@ SLVT_LAYOUT ?= $(firstword $(wildcard $(FLOW_BUILD)/final/$(TOP).def $(FLOW_BUIL
 PORT_SKEW_DB ?= $(firstword $(wildcard $(FLOW_BUILD)/final/$(TOP).odb $(ROUTED_DB) $(CTS_DB)) $(CTS_DB))
 PORT_SKEW_SPEF ?= $(if $(findstring /final/,$(PORT_SKEW_DB)),$(FLOW_BUILD)/final/$(TOP).spef)
 CONGESTION_REPORT ?= $(FLOW_BUILD)/route/congestion.rpt
+ECO_RECORD ?= $(FLOW_BUILD)/eco/rounds.csv
 
 # port-register skew: one session for each corner and mode, the SRAMs with their one view in all
 SKEW_CORNERS := slow typical fast
@@ -297,18 +298,20 @@ SKEW_SDC_shift = $(SHIFT_SDC)
 
 # the checks that the stage reached allows
 OWN_CHECKS := reset-x scan-shift slvt-share $(if $(wildcard $(PORT_SKEW_DB)),port-skew) \
-  $(if $(wildcard $(CONGESTION_REPORT)),congestion)
-OWN_CHECKS_BAD := reset-x-bad scan-shift-bad slvt-share-bad $(if $(wildcard $(CTS_DB)),port-skew-bad) congestion-bad
+  $(if $(wildcard $(CONGESTION_REPORT)),congestion) $(if $(wildcard $(ECO_RECORD)),eco-record)
+OWN_STAGED := port-skew congestion eco-record
+OWN_CHECKS_BAD := reset-x-bad scan-shift-bad slvt-share-bad $(if $(wildcard $(CTS_DB)),port-skew-bad) congestion-bad \
+  eco-record-bad
 
 .PHONY: own-checks own-checks-bad reset-x reset-x-bad scan-shift scan-shift-bad slvt-share slvt-share-bad \
-  port-skew port-skew-bad congestion congestion-bad
+  port-skew port-skew-bad congestion congestion-bad eco-record eco-record-bad
 
 # every check runs, and the target fails if any of them does
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do echo "== $$check"; \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; done; \
 	  echo "own checks run: $(OWN_CHECKS)"; \
-	  echo "not run, the flow has not reached their stage: $(or $(filter-out $(OWN_CHECKS),port-skew congestion),none)"; \
+	  echo "not run, the flow has not reached their stage: $(or $(filter-out $(OWN_CHECKS),$(OWN_STAGED)),none)"; \
 	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
 own-checks-bad:
@@ -403,9 +406,29 @@ congestion-bad:
 	@grep 'FAIL: congestion_channel_2: 75.0% of M3' $(OWN_BUILD)/congestion_bad.log
 	@grep 'FAIL: congestion_macro_row: 12 tracks of overflow' $(OWN_BUILD)/congestion_bad.log
 
-# the whole sign-off of a clean build: every stage to GDS, the sign-off command and the own checks;
-# both run, and the target fails if either fails
-.PHONY: signoff
-signoff: final
-	@status=0; signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) || status=1; \
-	  $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+eco-record:
+	@python3 scripts/eco_record.py $(ECO_RECORD)
+
+# a record whose last round takes the instances touched to 4.50%
+eco-record-bad:
+	mkdir -p $(OWN_BUILD)
+	@! python3 scripts/eco_record.py $(OWN_BAD)/eco_record_bad.csv --pending /dev/null > $(OWN_BUILD)/eco_record_bad.log
+	@grep 'FAIL: eco_record_touched: round 2: 4.50% of instances touched' $(OWN_BUILD)/eco_record_bad.log
+
+# the whole sign-off of a clean build: every stage to GDS, the views, the B-step ECO, the sign-off
+# command on both steps and the own checks; all run, and the target fails if any fails
+ECO_FINAL := $(FLOW_BUILD)/eco_final/$(TOP)
+.PHONY: signoff own-checks-b
+SIGNOFF_FLAGS ?=
+signoff: final views eco-final
+	@status=0; signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) $(SIGNOFF_FLAGS) || status=1; \
+	  signoff run signoff/daetra_slb_b.toml -D flow=$(FLOW_BUILD) $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  $(MAKE) --no-print-directory own-checks-b || status=1; exit $$status
+
+# the own checks that read the layout, on the B-step's
+own-checks-b:
+	@$(MAKE) --no-print-directory own-checks OWN_BUILD=build/own_checks_b OWN_CHECKS="scan-shift slvt-share port-skew eco-record" \
+	  OWN_STAGED="port-skew eco-record" \
+	  SCAN_NETLIST=$(ECO_FINAL).v SLVT_LAYOUT=$(ECO_FINAL).def PORT_SKEW_DB=$(ECO_FINAL).odb PORT_SKEW_SPEF=$(ECO_FINAL).spef \
+	  SKEW_SDC_func=$(ECO_SDC)
