@@ -6,6 +6,12 @@ views for the slow, typical and fast corners, the gate netlist, SPEF and the SDC
 each mode. The block is flat and holds eleven SRAM macros. One copy serves one
 400 GbE port.
 
+``make views`` writes these views of the A-step layout into ``build/flow/views``. Each
+Liberty view is written in a session that loads only its own corner, so that the fast
+view carries the fast clock-to-output times, and from the functional constraints without
+their driving cells, which would otherwise be counted into every arc. The SRAMs have a
+typical view only, so the arcs through them are estimates at every corner.
+
 Placement in the chip
 ---------------------
 

@@ -308,14 +308,25 @@ hazard set and the decision logic.
 Signals are routed on M1 to M7. The pass-through crosses the macro row over the
 channels and on the upper layers, which the macros leave free above M4.
 
+Each channel's use of its tracks is read from a first global route that holds no
+capacity back, and must stay at or under 70% on every layer from M2 to M7, so that close
+to a third of the tracks stay free for the vias and jogs that reach the macro pins. The
+route that guides the detailed router then holds back 10% of every layer and 40% of M4
+to M6 in a 4 um strip outside each macro's pin edge, where the router had left shorts
+without that reserve. The router counts a reserved track as a used one, so the reserved
+route reads higher (the centre channel at 82% of M5) and has some overflow at the pin
+edges, which the detailed route clears.
+
 Power grid
 ----------
 
 The grid has M1 and M2 rails on every row, M5 straps at a 2.16 um pitch and M6 straps at
-4.32 um, and M8 and M9 straps of 1.6 um at a 20 um pitch, which are the block's supply
-pins and its feed points. The SRAMs' M4 supply pins join M5 straps over each macro. The
-vias above M6 use wider cut pitches than the defaults, which break the via spacing rules
-there. The static drop is limited to 3% of the supply on each rail, with 4 mW for each
+4.32 um, M7 straps of 0.544 um at a 20 um pitch, and M8 and M9 straps of 1.6 um at a 20 um
+pitch, which are the block's supply pins and its feed points. M6 reaches M8 only through
+the M7 straps, because a via stack from M5 straight to M8 leaves M6 landing pads that merge
+with the M6 straps into shapes wider than the M6 rules allow. The SRAMs' M4 supply pins
+join M5 straps over each macro. The vias above M6 use wider cut pitches than the defaults,
+which break the via spacing rules there. The static drop is limited to 3% of the supply on each rail, with 4 mW for each
 256x256 macro, 2.5 mW for each 256x128 and 0.8 mW for the 64x28.
 
 Clocks
@@ -359,3 +370,18 @@ size with the parameter at that end of its range. The largest units are the tabl
 merge and write selection (13,577 cells) and the write queue's 16 whole-bucket words
 with their forwarding (13,082 cells); the figures are from the flow's first synthesis
 at SS with LVT cells.
+
+Timing ECO
+----------
+
+The B-step reaches 888.8 ps by timing ECO on the routed A-step layout, under
+``constraints/func_b.sdc``, which differs from the A-step constraints only in the period
+and in the port delays that are shares of it. Logic, registers, macros, pins, the power
+grid and the clock tree's cells and sinks stay as they are. A round repairs setup and hold
+on extracted wires by sizing, threshold swaps, buffering and moving cells, then places
+the changes, routes them and extracts again. Rounds go on until setup has 15 ps in hand,
+which covers differences between the layout tool's extraction and the sign-off run's,
+and hold is met. At most 4% of the A-step's instances (fill and taps not
+counted) may be added, removed, resized, swapped or moved over all rounds, counted round
+by round, so an instance touched in two rounds counts twice. Each round's worst and total
+setup slack, worst hold slack, SLVT share and changes by kind go into the ECO's record.

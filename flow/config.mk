@@ -50,7 +50,7 @@ HOLD_MARGIN := 15
 FLOW_BUILD := build/flow
 
 # B-step timing ECO on the routed A-step layout, at 888.8 ps; margins in ps. The setup margin covers
-# the layout tool's extraction, which read setup 8 ps better than the sign-off run on the A-step.
+# differences between the layout tool's extraction and the sign-off run's.
 ECO_SDC := constraints/func_b.sdc
 ECO_ROUNDS := 6
 ECO_TOUCH_PERCENT := 4
