@@ -168,27 +168,34 @@ $(ECO_GDS): $(STAMPS)/eco_final | $(ECO_DB)
 # hand-off views of the final layout: netlist, parasitics, GDS, constraints by mode, the abstract
 # and a timing model for each corner. The models are written from the functional constraints
 # without their driving cells, which would otherwise be counted into every arc of the model.
-VIEWS := $(FLOW_BUILD)/views
+# make views-b writes the B-step's from its layout and constraints.
+VIEWS ?= $(FLOW_BUILD)/views
+VIEW_FINAL ?= $(FLOW_BUILD)/final/$(TOP)
+VIEW_FUNC_SDC ?= $(FUNC_SDC)
 VIEW_CORNERS := slow typical fast
-VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(VIEWS)/$(TOP).lef
+VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(VIEWS)/$(TOP).lef
 
-.PHONY: views
+.PHONY: views views-b
 views: $(VIEW_FILES)
-	cp $(FLOW_BUILD)/final/$(TOP).v $(FLOW_BUILD)/final/$(TOP).spef $(FINAL_GDS) $(VIEWS)/
-	cp $(FUNC_SDC) $(VIEWS)/$(TOP)_func.sdc
+	cp $(VIEW_FINAL).v $(VIEW_FINAL).spef $(VIEW_FINAL).gds $(VIEWS)/
+	cp $(VIEW_FUNC_SDC) $(VIEWS)/$(TOP)_func.sdc
 	cp $(SHIFT_SDC) $(VIEWS)/$(TOP)_shift.sdc
 	ls -l $(VIEWS)
 
-$(VIEWS)/$(TOP).sdc: $(FUNC_SDC)
+views-b: $(ECO_GDS)
+	@$(MAKE) --no-print-directory views VIEWS=$(FLOW_BUILD)/views_b VIEW_FINAL=$(FLOW_BUILD)/eco_final/$(TOP) \
+	  VIEW_FUNC_SDC=$(ECO_SDC)
+
+$(VIEWS)/$(TOP).sdc: $(VIEW_FUNC_SDC)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
 $(VIEWS)/$(TOP).lef: $(VIEWS)/$(TOP)_slow.lib
 
-$(VIEWS)/$(TOP)_%.lib: $(FINAL_GDS) $(VIEWS)/$(TOP).sdc flow/views.tcl
+$(VIEWS)/$(TOP)_%.lib: $(VIEW_FINAL).gds $(VIEWS)/$(TOP).sdc flow/views.tcl
 	@echo "timing model at the $* corner, log in $(VIEWS)/$*.log"
-	@FLOW_FINAL=$(FLOW_BUILD)/final/$(TOP).odb FLOW_OUT=$(VIEWS) VIEW_CORNER=$* VIEW_LIBS="$(SKEW_LIBS_$*)" \
-	  VIEW_SDC=$(VIEWS)/$(TOP).sdc VIEW_SPEF=$(FLOW_BUILD)/final/$(TOP).spef FLOW_STAGE=views $(LAYOUT_VIEWS) flow/views.tcl \
+	@FLOW_FINAL=$(VIEW_FINAL).odb FLOW_OUT=$(VIEWS) VIEW_CORNER=$* VIEW_LIBS="$(SKEW_LIBS_$*)" \
+	  VIEW_SDC=$(VIEWS)/$(TOP).sdc VIEW_SPEF=$(VIEW_FINAL).spef FLOW_STAGE=views $(LAYOUT_VIEWS) flow/views.tcl \
 	  > $(VIEWS)/$*.log 2>&1 || { tail -n 30 $(VIEWS)/$*.log; exit 1; }
 	@grep -c 'timing() *{' $@
 
@@ -420,7 +427,7 @@ eco-record-bad:
 ECO_FINAL := $(FLOW_BUILD)/eco_final/$(TOP)
 .PHONY: signoff own-checks-b
 SIGNOFF_FLAGS ?=
-signoff: final views eco-final
+signoff: final views eco-final views-b
 	@status=0; signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	  signoff run signoff/daetra_slb_b.toml -D flow=$(FLOW_BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
