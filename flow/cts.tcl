@@ -40,9 +40,11 @@ clock_tree_synthesis -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP
   -root_buf BUFx12f_ASAP7_75t_L -max_sink_slew $::env(FLOW_CLOCK_SLEW) -max_skew $::env(FLOW_CLOCK_SKEW) \
   -apply_ndr none
 
-# each SRAM joins the leaf net whose driver is nearest its clock pin, so it is clocked with the
-# registers that feed it and read it
-proc leaf_nets {block} {
+# each SRAM gets a buffer of its own beside the leaf buffer nearest its clock pin, driven from
+# that buffer's input, so it is clocked with the registers that feed it and read it. Hung on the
+# leaf net itself, two SRAMs (25 fF each) on one leaf with 30 registers gave 80 ps of clock slew
+# at the typical corner, against the 60 ps that the clock check allows.
+proc leaf_drivers {block} {
   set leaves {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -55,12 +57,15 @@ proc leaf_nets {block} {
         incr registers
       }
     }
-    if {$driver ne "" && $registers > 0} { lappend leaves [list $net $driver] }
+    if {$driver ne "" && $registers > 0 && [$driver findITerm A] ne "NULL"} { lappend leaves [list $net $driver] }
   }
   return $leaves
 }
 
-set leaves [leaf_nets $block]
+set leaves [leaf_drivers $block]
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set dbu [$block getDbUnitsPerMicron]
+set index 0
 foreach {pin port} $memory_clocks {
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
@@ -71,13 +76,25 @@ foreach {pin port} $memory_clocks {
     set box [$driver getBBox]
     set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $driver
       set best_distance $distance
     }
   }
-  $pin connect $best
-  puts "clock of [[$pin getInst] getName] on [$best getName], driver [expr {$best_distance / 1000.0}] um away"
+
+  # the buffer stands just outside the macro's top edge, above its clock pin
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_$index]
+  set memory_net [odb::dbNet_create $block clknet_memory_$index]
+  $memory_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $memory_net
+  $pin connect $memory_net
+  set top [[[$pin getInst] getBBox] yMax]
+  $buffer setLocation [expr {int($pin_x)}] [expr {$top + int(2.0 * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  puts "clock of [[$pin getInst] getName] on clkbuf_memory_$index, beside [$best getName], [expr {$best_distance / 1000.0}] um away"
+  incr index
 }
+global_connect
 estimate_parasitics -placement
 repair_clock_nets
 

@@ -10,6 +10,10 @@ synth = "$flow/synth/daetra_slb.v"
 def = "$flow/final/daetra_slb.def"
 gds = "$flow/final/daetra_slb.gds"
 
+# the workload run at the A-step period, the bench's default
+[power]
+workload = "test=workload"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -11,6 +11,10 @@ synth = "$flow/synth/daetra_slb.v"
 def = "$flow/eco_final/daetra_slb.def"
 gds = "$flow/eco_final/daetra_slb.gds"
 
+# the workload run at the B-step period
+[power]
+workload = "test=workload +period_ns=0.8888"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func_b.sdc"]

@@ -36,12 +36,11 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
-# the workload run gives the activity; the supplies are fed as the chip's bumps would feed them, one
+# the supplies are fed as the chip's bumps would feed them, one
 # bump of each rail every 40 um across and 50 um up, each a 16 um pad over one M9 strap and taken
 # as three points along it
 [power]
 mode = "func"
-workload = "test=workload"
 sources.VDD = [
   ["M9", 10.36, 19.0], ["M9", 10.36, 25.0], ["M9", 10.36, 31.0], ["M9", 10.36, 69.0],
   ["M9", 10.36, 75.0], ["M9", 10.36, 81.0], ["M9", 10.36, 119.0], ["M9", 10.36, 125.0],
