@@ -358,7 +358,11 @@ Clocks
 
 The periods are written as 925.9 ps and 888.8 ps so that each is at or above its
 frequency. Setup uncertainty is 28.2 ps and hold 8.4 ps in both steps. The SRAM clock
-pins are on the register tree.
+pins are on the register tree. Each SRAM has a buffer of its own beside the leaf buffer
+nearest its clock pin, driven from that buffer's input, so that it is clocked at the depth of
+the registers around it and adds its 25 fF to no register's leaf net. The tree is built for
+50 ps of sink slew at the slow corner, and the clock pins are held to 60 ps at the typical
+corner.
 
 Sizing
 ------

@@ -75,7 +75,6 @@ estimate.
      - 304 tracks in the first global route, 0 after repair
      - 0 router markers
      - 39,500
-
    * - ``signoff run`` whole on that layout (not ended, see ``signoff_whole_b.rst``)
      - sign-off
      - met in every mode and corner
@@ -92,13 +91,50 @@ estimate.
      - first global route, see the congestion check
      - 0 (DRC, LVS, routing and grid pass)
      - 39,539
+   * - ``make final`` with a slew margin and channel demand read without reserve (``build/flow_d``)
+     - routed, filled, GDS
+     - +17.0 (extracted)
+     - 0
+     - +2.8 (extracted)
+     - 0 (no reserve); 238 tracks with the reserve
+     - 0 router markers
+     - 39,482
+   * - ``make signoff`` on a clean checkout of 95c9235, A-step (``signoff_whole_d.rst``)
+     - sign-off, 27 checks pass, clocks fails (80.2 ps clock slew at TT)
+     - +25.7 (func, SS)
+     - 0
+     - +3.1 (func, FF)
+     - 0 (no reserve)
+     - 0
+     - 39,482
+   * - the same run, B-step after 3 ECO rounds, 888.8 ps (``eco_b_step.rst``)
+     - sign-off, see ``signoff_whole_d.rst``
+     - +15.1 (func, SS)
+     - 0
+     - +3.4 (func, FF)
+     - as the A-step
+     - 0
+     - 39,503
+   * - ``make final eco-final`` with SRAM clock buffers (``build/flow_e``, ``sram_clock_buffers.rst``)
+     - routed, filled, GDS, both steps; ``signoff run --only`` of the checks it touches
+     - A +22.1, B +15.5 (extracted)
+     - 0
+     - A +3.8, B +9.0 (extracted)
+     - 0 (no reserve)
+     - 0 (DRC and LVS pass)
+     - A 39,561, B 39,563
 
 Area is the layout tool's design area (standard cells and macros, without fill). The route runs
 are recorded in ``route_pin_edges.rst``, the port buffers and scan-clock constraints in
-``port_buffers_scan_hold.rst``, and the whole run on them in ``signoff_whole_b.rst``.
+``port_buffers_scan_hold.rst``, and the whole run on them in ``signoff_whole_b.rst``; the slew
+margin and channel demand in ``channel_demand_scan_slew.rst``, the whole run from a clean
+checkout in ``signoff_whole_d.rst``, the SRAM clock buffers in ``sram_clock_buffers.rst`` and
+the B-step ECO in ``eco_b_step.rst``. ``signoff.csv`` holds the main figures of the sign-off
+command (written by ``signoff run --record``), and ``eco_rounds.csv`` the ECO's per-round
+record (written by ``eco/eco.tcl``).
 
-Sign-off
---------
+First whole sign-off run
+------------------------
 
 One whole ``signoff run`` was started on the routed layout of the last row, with 6 cores. Its
 timing runs one mode and corner at a time, about ten minutes each at this size. The checks that
