@@ -95,6 +95,9 @@ foreach {pin port} $memory_clocks {
   incr index
 }
 global_connect
+
+source $::env(FLOW_DIR)/scan_reorder.tcl
+
 estimate_parasitics -placement
 repair_clock_nets
 
