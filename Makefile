@@ -37,7 +37,7 @@ $(STAMPS)/place: $(STAMPS)/floorplan FORCE
 	$(call stamp,$< flow/place.tcl flow/scan_stitch.tcl,$(LAYOUT))
 
 $(STAMPS)/cts: $(STAMPS)/place FORCE
-	$(call stamp,$< flow/cts.tcl,$(FAST_LIBS) $(CLOCK_SLEW) $(CLOCK_SKEW) $(SETUP_MARGIN) $(HOLD_MARGIN))
+	$(call stamp,$< flow/cts.tcl flow/scan_reorder.tcl,$(FAST_LIBS) $(CLOCK_SLEW) $(CLOCK_SKEW) $(SETUP_MARGIN) $(HOLD_MARGIN))
 
 $(STAMPS)/route: $(STAMPS)/cts FORCE
 	$(call stamp,$< flow/route.tcl flow/congestion.tcl,$(SETUP_MARGIN) $(HOLD_MARGIN))
@@ -427,9 +427,14 @@ eco-record-bad:
 ECO_FINAL := $(FLOW_BUILD)/eco_final/$(TOP)
 .PHONY: signoff own-checks-b
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 7
+
+# both configurations run side by side, each on its own cores and log
 signoff: final views eco-final views-b
-	@status=0; signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) $(SIGNOFF_FLAGS) || status=1; \
-	  signoff run signoff/daetra_slb_b.toml -D flow=$(FLOW_BUILD) $(SIGNOFF_FLAGS) || status=1; \
+	@status=0; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_BUILD) $(SIGNOFF_FLAGS) > build/signoff_a.log 2>&1 & a=$$!; \
+	  signoff run signoff/daetra_slb_b.toml -j $(SIGNOFF_JOBS) -D flow=$(FLOW_BUILD) $(SIGNOFF_FLAGS) > build/signoff_b.log 2>&1 & b=$$!; \
+	  wait $$a || status=1; wait $$b || status=1; cat build/signoff_a.log build/signoff_b.log; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory own-checks-b || status=1; exit $$status
 
