@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Copy a flat Verilog netlist with some output ports turned into plain wires."""
 
 import re
 import sys
@@ -13,6 +12,7 @@ for port in ports:
     if count != 1:
         sys.exit(f"drop_ports: {port} is not a port of {source}")
 header = re.sub(r",\s*\)", ")", header).replace("(,", "(")
+# the cells still drive the dropped outputs, which stay as wires
 body = text[header_end:]
 for port in ports:
     body, count = re.subn(rf"^(\s*)output(\s+\[[^\]]+\])?\s+{re.escape(port)};", rf"\1wire\2 {port};", body, flags=re.M)

@@ -1,10 +1,9 @@
 # checks that end the ECO run, as after routing
 check_run -allow {STA-1556 DRT-9910 DRT-9890} {placement power_grid clocked routed route_violations antennas}
 
-# one timing ECO round on the routed layout: repair on extracted wires, then place, route and
-# extract again; a round that loses is taken back. Logic stays as it is (no pin swaps, copies,
-# rebuilt cones or register copies), so that only sizes, thresholds, buffers and places change.
-# The kit has no antenna rules, which the antenna check would stop on.
+# logic changes are turned off, so that a round changes only sizes, thresholds, buffers and places,
+# and a round that makes timing worse is taken back. Antennas are skipped because the kit has no
+# antenna rules, which the antenna check would stop on.
 proc eco_round {rules setup_margin hold_margin} {
   repair_routed_timing -rounds 1 -skip_antennas -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules] \

@@ -1,10 +1,10 @@
-# checks that end each layout run; with --no-guess the run also stops at any dropped constraint
-# after the clock tree the port delays refer to a register clock pin, and the timed check then
-# counts the unread inputs (desc_tdata[304:335], desc_tdata[300], apb_pprot) as untimed ends;
-# those stages leave it to the sign-off constraint check. DRT-9910 (violations left after one
-# call of the router) is let pass, since the route script calls it again and the end checks
-# still count what is left. DRT-9890 names the M5 pad density rules of the technology LEF, which
-# the router does not hold; density is judged by the DRC deck
+# checks that end each layout run
+# timed is left out from the clock tree on, because the port delays then refer to a register clock
+# pin and the unread inputs (desc_tdata[304:335], desc_tdata[300], apb_pprot) count as untimed ends.
+# Those stages leave them to the sign-off constraint check.
+# DRT-9910 (violations left after one router call) passes because the route script calls the router
+# again and the end checks count what is left. DRT-9890 names the M5 pad density rules of the
+# technology LEF, which the router does not hold, and the DRC deck judges density.
 switch $::env(FLOW_STAGE) {
   floorplan { check_run {power_grid clocked} }
   place { check_run {placement power_grid clocked timed} }

@@ -1,7 +1,7 @@
-# simulator runs of the own checks: $(1) is a file list written by the check's script
+# $(1) is the file list that the check's script writes
 SIMULATION_THREADS := 4
 
-# scan shift on a netlist, with the kit's cell models and their specify blocks left out
+# scan shift on a netlist, specify blocks ignored
 SCAN_SIMULATION = poppy sim -f $(1) --top scan_shift_tb -nospecify --threads $(SIMULATION_THREADS)
 
 # four-state run of the RTL from an unknown start

@@ -5,7 +5,7 @@ set_thread_count $env(SYNTH_THREADS)
 read_liberty $env(SYNTH_LIBS)
 read_lef $env(SYNTH_LEFS)
 
-# flops map to DFFHQN, which have scan twins; SDFH, ICG and the smallest drives are kept for later steps
+# flops map to DFFHQN, which have scan twins. SDFH, ICG and the smallest drives are kept for later steps.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
 # LVT is the main threshold, so RVT is barred here and SLVT is kept off the registers and tie cells
