@@ -38,7 +38,7 @@ set_output_delay {*}$core_arrival -max 355.0 [get_ports desc_tready]
 set_output_delay {*}$core_arrival -min 0 [get_ports desc_tready]
 
 # core_clk: decisions
-# 445.1 ps rather than 445 ps: the port budget is 50.07% of the period, 445.02 ps at 888.8 ps
+# 445.1 ps rather than 445 ps, because the port budget is 50.07% of the period (445.02 ps at 888.8 ps)
 set_output_delay {*}$core_arrival -max 445.1 [get_ports {dec_tvalid dec_tdata[*]}]
 set_output_delay {*}$core_arrival -min 0 [get_ports {dec_tvalid dec_tdata[*]}]
 # dec_tready comes from the dispatcher, which is given the same share of the period as its inputs

@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# master and place of every instance that is not fill or a tap
+# master and place by instance
 proc instance_state {block} {
   set state [dict create]
   foreach inst [$block getInsts] {
@@ -89,7 +89,7 @@ flush $record
 
 remove_fillers
 set total 0
-# rounds go on until setup has its margin and hold is met, or a round changes nothing
+# repair rounds
 set setup_margin $::env(ECO_SETUP_MARGIN)
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   if {$wns >= $setup_margin && $hold >= 0} break

@@ -3,7 +3,7 @@ proc fail {message} {
   exit 1
 }
 
-# no unconstrained endpoint, unclocked register, input without a delay or loop
+# gaps in the constraints
 proc check_constraints {report} {
   check_setup -verbose > $report
   set text [read [set channel [open $report]]]
@@ -49,7 +49,7 @@ proc check_supplies {} {
   }
 }
 
-# scan_en reaches the scan flops through a buffer tree, not straight from its port
+# scan_en buffer tree
 proc check_scan_enable {} {
   set block [ord::get_db_block]
   set port_net [[$block findBTerm scan_en] getNet]

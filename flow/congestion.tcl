@@ -1,4 +1,4 @@
-# global-route usage and overflow by region: the five pin channels, the bands and the macro row
+# global-route usage by region
 proc region_congestion {regions report} {
   set block [ord::get_db_block]
   set grid [$block getGCellGrid]

@@ -10,7 +10,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # clock wires are routed on M5 and above, so the tree is priced at M5's resistance, not the platform's mean
 set_wire_rc -clock -layer M5
 
-# the clock port behind a net, through the buffers of the tree
+# clock port behind a net
 proc clock_port {net} {
   while {1} {
     foreach bterm [$net getBTerms] {
@@ -25,8 +25,8 @@ proc clock_port {net} {
   }
 }
 
-# the tree builder puts SRAMs on a macro tree of their own, clocked well ahead of the registers,
-# so their clock pins leave the net while the register tree is built
+# the SRAM clock pins leave the net while the register tree is built, because the tree builder
+# would put them on a macro tree of their own, clocked well ahead of the registers
 set block [ord::get_db_block]
 set memory_clocks {}
 foreach inst [$block getInsts] {
@@ -40,10 +40,7 @@ clock_tree_synthesis -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP
   -root_buf BUFx12f_ASAP7_75t_L -max_sink_slew $::env(FLOW_CLOCK_SLEW) -max_skew $::env(FLOW_CLOCK_SKEW) \
   -apply_ndr none
 
-# each SRAM gets a buffer of its own beside the leaf buffer nearest its clock pin, driven from
-# that buffer's input, so it is clocked with the registers that feed it and read it. Hung on the
-# leaf net itself, two SRAMs (25 fF each) on one leaf with 30 registers gave 80 ps of clock slew
-# at the typical corner, against the 60 ps that the clock check allows.
+# leaf buffers of the register tree
 proc leaf_drivers {block} {
   set leaves {}
   foreach net [$block getNets] {
@@ -62,6 +59,10 @@ proc leaf_drivers {block} {
   return $leaves
 }
 
+# each SRAM gets its own buffer beside the leaf buffer nearest its clock pin, driven from that
+# buffer's input, so that it is clocked with the registers that feed it and read it. Hung on the
+# leaf net itself, two SRAMs (25 fF each) on one leaf with 30 registers gave 80 ps of clock slew
+# at the typical corner, against the 60 ps that the clock check allows.
 set leaves [leaf_drivers $block]
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set dbu [$block getDbUnitsPerMicron]
@@ -81,7 +82,7 @@ foreach {pin port} $memory_clocks {
     }
   }
 
-  # the buffer stands just outside the macro's top edge, above its clock pin
+  # buffer above the clock pin
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_$index]
   set memory_net [odb::dbNet_create $block clknet_memory_$index]
   $memory_net setSigType CLOCK

@@ -14,7 +14,7 @@ write_def $name.def
 write_verilog $name.v
 write_verilog -include_pwr_gnd $name.pg.v
 
-# extraction rules of the platform, one set for both corners
+# one extraction for both corners
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $name.spef
 read_spef -corner slow $name.spef

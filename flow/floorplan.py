@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Floorplan of daetra_slb from its netlist and LEF views, as Tcl variables and as JSON for the check."""
 
 import argparse
 import json
@@ -129,7 +128,7 @@ def main():
     park_width, park_height = sizes[park[1]]
     tap_width, tap_height = sizes.get("TAPCELL_ASAP7_75t_L", (0.108, ROW_HEIGHT))
 
-    # outline from the utilization and aspect targets; the channels take the width the row leaves
+    # channel width from utilization and aspect
     row_macros = sum(sizes[row[role][1]][0] for role in order) + (len(order) // 2 - 1) * PAIR_GAP
     area = (cell_area + macro_area) / UTILIZATION
     for _ in range(4):
@@ -140,7 +139,7 @@ def main():
     width = math.sqrt(area * ASPECT)
     channel = max(MIN_CHANNEL, snap_down((width - row_macros) / (len(order) // 2), 2 * SITE_WIDTH))
 
-    # pairs face each other across a pin channel; west macro mirrored so its pins face east
+    # the west macro of each pair is mirrored, so that both have their pins on the channel between them
     places = []
     x = 0.0
     for index, role in enumerate(order):
@@ -158,7 +157,7 @@ def main():
     core_width = snap_up(row_width, SITE_WIDTH)
     row_height = max(place["height"] for place in places)
 
-    # core height from the utilization target, with the taps of a first guess of rows
+    # core height with tap area
     height = (cell_area + macro_area) / (UTILIZATION * core_width)
     for _ in range(3):
         rows = height / ROW_HEIGHT
@@ -188,14 +187,14 @@ def main():
             gaps.append([round(east["x"] + east["width"], 3), round(row_y - HALO, 3),
                          neighbour["x"], round(row_y + row_height + HALO, 3)])
 
-    # park store in the south band under the centre channel, pins facing west
+    # park store below centre channel
     centre = channels[len(channels) // 2]
     park_x = snap_up((centre[0] + centre[2]) / 2, SITE_WIDTH)
     park_y = snap_down(row_y - PARK_DROP - park_height, ROW_HEIGHT)
     places.append({"name": park[0], "master": park[1], "x": round(park_x, 3), "y": round(park_y, 3),
                    "width": park_width, "height": park_height, "orient": "R0"})
 
-    # apb pins at the south end of the east edge, below the macro row
+    # apb pins below macro row
     pin_regions = []
     for pattern, side in PORT_SIDES:
         if side == "right_south":

@@ -1,14 +1,13 @@
-# klayout -zz -r flow/gds.py -rd design=DEF -rd lefs="LEF ..." -rd cells="GDS ..." -rd tech=LYT -rd out=GDS
 import pya
 
+# tech, lefs, cells, design and out are set with -rd on the klayout command line
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
 config = options.lefdef_config
 config.lef_files = lefs.split()
 
-# standard cells take their drawn layout from the kit's GDS; the SRAMs have none and stay empty
-# cells, which the sign-off decks take as black boxes
+# the SRAMs have no GDS in the kit and stay empty cells, which the sign-off decks take as black boxes
 library = []
 for path in cells.split():
     cell_layout = pya.Layout()

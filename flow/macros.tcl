@@ -1,8 +1,8 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# without -exact the macro's pins are brought onto their routing tracks; the plan's places are on
-# the row grid, and the park store's M4 pins lie 6 nm off track there, which leaves them no access point
+# place_macro runs without -exact so that it moves the macro pins onto their routing tracks. At the
+# planned places on the row grid, the park store's M4 pins lie 6 nm off track and have no access point.
 foreach place $macro_places {
   lassign $place name x y orientation
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
@@ -12,7 +12,7 @@ foreach place $macro_places {
     [expr {[lindex $placed 1] / double($dbu)}] $x $y]
 }
 
-# keep-out around every macro, so the rows and cells leave room for the pin escapes
+# halo around every macro
 set halo [expr {round($macro_halo * $dbu)}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
-# the 2 um between the pinless edges of neighbouring pairs stays empty
+# empty gaps between pairs
 foreach gap $gap_blockages {
   lassign $gap x0 y0 x1 y1
   odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \

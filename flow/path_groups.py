@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Group the worst path of every endpoint by the registers at its two ends, and by pipeline stage."""
 
 import collections
 import re
@@ -14,7 +13,7 @@ def register(pin):
     return re.sub(r"\[\d+\]", "", name)
 
 
-# the stage of a register named sN_..., the SRAMs read in S3, ports by their edge
+# registers are named sN_ after their pipeline stage, and the SRAMs are read in S3
 def stage(name):
     if "." not in name:
         return "port"

@@ -2,7 +2,7 @@ foreach lef $::env(FLOW_LEFS) {
   read_lef $lef
 }
 
-# the clock tree and later stages repair and time the slow and fast corners together
+# slow and fast corners from the clock tree on
 if {[info exists ::env(FLOW_FAST_LIBS)]} {
   define_corners slow fast
   foreach lib $::env(FLOW_LIBS) {
@@ -17,6 +17,7 @@ if {[info exists ::env(FLOW_FAST_LIBS)]} {
   }
 }
 
-# as in synthesis: LVT main, SLVT where timing needs it, no RVT, no smallest drives, no new scan or gate cells
+# kept out as in synthesis: RVT, the smallest drives, new scan and clock-gate cells, and SLVT
+# registers, latches and tie cells
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R}
 set_dont_use {DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL TIE*_ASAP7_75t_SL}

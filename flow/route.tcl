@@ -9,9 +9,8 @@ if {[info exists ::env(FLOW_HOOK)]} { source $::env(FLOW_HOOK) }
 set_thread_count $::env(FLOW_THREADS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# usage and overflow by region: the five pin channels, the bands and the macro row. They are read
-# from a first route that keeps no capacity back, so they give the nets' demand on the tracks that
-# exist; the router counts a reserved track as a used one.
+# region usage is read from a first route that keeps no capacity back, because the router counts
+# a reserved track as a used one
 source $::env(FLOW_PLAN)
 source $::env(FLOW_DIR)/congestion.tcl
 lassign $macro_row row_x0 row_bottom row_x1 row_top
@@ -28,9 +27,9 @@ lappend regions north_band [list $core_x0 $row_top $core_x1 $core_y1]
 global_route -congestion_report_file $::env(FLOW_OUT)/overflow_demand.rpt
 region_congestion $regions $::env(FLOW_OUT)/congestion.rpt
 
-# the detailed router left shorts on M5 and M6 where the read data of banks 2 and 3 leaves their
-# pin edges, though global routing showed no overflow there; global routing therefore keeps some
-# capacity back on every layer and more in a strip outside each macro's pin edge
+# global routing keeps capacity back on every layer, and more in a strip outside each macro's pin
+# edge. Without it the detailed router left shorts on M5 and M6 where the read data of banks 2 and 3
+# leaves their pin edges, though global routing showed no overflow there.
 set_global_routing_layer_adjustment M2-M7 0.1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -61,7 +60,7 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded -digits 1 > $::env(FLOW_OUT)/global_setup.rpt
 
-# repair on the global routes; moved and new cells are routed again before the detailed route
+# repair on the global routes
 global_route -start_incremental
 repair_design -slew_margin 10 {*}$::repair_design_options
 repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN)
@@ -78,8 +77,6 @@ report_tns -digits 1
 repair_antennas -ratio_margin 10
 write_db $::env(FLOW_OUT)/global_routed.odb
 
-# signal wires on M2 to M7, with M1 only inside the cell pins. The pin edges of banks 2 and 3 can
-# leave a few violations after one call, and a further call goes on from the wires it left.
 proc count_violations {report} {
   set channel [open $report]
   set count [regexp -all -line {^violation type} [read $channel]]
@@ -87,6 +84,8 @@ proc count_violations {report} {
   return $count
 }
 
+# the pin edges of banks 2 and 3 can leave a few violations after one call, and a second call goes
+# on from the wires that the first left
 for {set call 1} {$call <= 2} {incr call} {
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 \
     -output_drc $::env(FLOW_OUT)/route_drc.rpt
@@ -95,7 +94,7 @@ for {set call 1} {$call <= 2} {incr call} {
   if {$violations == 0} break
 }
 
-# fill after routing leaves the wires alone; decap cells are left out, since they can break spacing to wires
+# decap cells are left out of the fill, because they can break spacing to the routed wires
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose

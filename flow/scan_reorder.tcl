@@ -1,14 +1,6 @@
-# The chains were stitched by location before the tree existed, so neighbours in a chain often hang
-# on different leaf buffers. Each such hop carries the skew between two leaves into a shift path
-# with no logic, and hold repair then buffers it: on the layout stitched by location alone, 2,805
-# of the 8,159 hops between leaves took hold buffers and 98 of the 6,342 hops within one leaf did.
-# Each chain is therefore reordered here, after the tree, leaf by leaf: the flops of one leaf
-# follow each other, and the leaves follow the order that the chain already had. A chain keeps its
-# flops, its ports and its last flop, which is never a synchronizer's first stage.
-
 set block [ord::get_db_block]
 
-# the scan input of the next flop behind a net, through buffers and inverters
+# next scan input behind a net
 proc next_in_chain {net} {
   set found {}
   set frontier [list $net]
@@ -50,7 +42,7 @@ proc chain_flops {block index} {
   }
 }
 
-# repeaters left driving nothing once their scan input has moved
+# idle repeaters after rewiring
 proc remove_idle_buffers {nets} {
   set removed 0
   while {[llength $nets]} {
@@ -74,15 +66,19 @@ proc remove_idle_buffers {nets} {
   return $removed
 }
 
+# each chain is reordered leaf by leaf once the clock tree exists, because a hop between two leaves
+# carries their skew into a shift path with no logic. Stitched by location alone, 2,805 of the 8,159
+# hops between leaves took hold buffers, against 98 of the 6,342 hops within one leaf.
 set hops_before 0
 set hops_after 0
 set removed 0
 for {set index 0} {$index < 16} {incr index} {
   set flops [chain_flops $block $index]
+  # the last flop stays last, because stitching chose one that is no synchronizer's first stage
   set last [lindex $flops end]
   set body [lrange $flops 0 end-1]
 
-  # leaves in the order of their first flop in the chain, flops of a leaf in chain order
+  # group by leaf in chain order
   set leaves {}
   foreach inst $body {
     dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
@@ -102,7 +98,7 @@ for {set index 0} {$index < 16} {incr index} {
     set previous $leaf
   }
 
-  # new scan inputs: the old head net for the first flop, each flop's QN for the next
+  # rewire scan inputs
   set old_nets {}
   set driver_net [[[lindex $flops 0] findITerm SI] getNet]
   foreach inst $order {

@@ -1,7 +1,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# the clock port behind a clock pin, through clock gates and buffers
+# clock port behind a net
 proc clock_root {net} {
   global clock_roots
   if {[info exists clock_roots($net)]} { return $clock_roots($net) }
@@ -26,7 +26,7 @@ proc clock_root {net} {
   return $root
 }
 
-# registers of the other domain in the fan-in of a D pin, through a few levels of logic
+# fan-in from another domain
 proc crosses_domain {inst domain} {
   set frontier [list [[$inst findITerm D] getNet]]
   for {set level 0} {$level < 6 && [llength $frontier]} {incr level} {
@@ -50,7 +50,7 @@ proc crosses_domain {inst domain} {
   return 0
 }
 
-# a port buffer placed on the flop that it serves, for the legalizer to move
+# the port buffer is dropped on the flop that it serves and left to legalization
 proc port_buffer {name neighbour} {
   global block db
   set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] $name]
@@ -83,8 +83,8 @@ foreach {domain count first} $chain_plan {
   set flops [lsort -integer -index 1 [dict get $domains $domain]]
   if {[llength $flops] < $count} { fail "$domain has [llength $flops] scan flops for $count chains" }
 
-  # vertical stripes from west to east; each chain runs north along the west half of its stripe
-  # and back south along the east half, so it starts and ends at the south edge by the scan pins
+  # each chain takes a vertical stripe and runs north along its west half and back south along its
+  # east half, so that it starts and ends by the scan pins on the south edge
   set size [expr {([llength $flops] + $count - 1) / $count}]
   for {set chain 0} {$chain < $count} {incr chain} {
     set stripe [lrange $flops [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
@@ -126,7 +126,7 @@ foreach {domain count first} $chain_plan {
       }
     }
 
-    # scan output: its port buffer is moved from the tie cell of synthesis to the last flop
+    # scan_out port buffer from the tie cell to the last flop
     set out_net [$scan_out getNet]
     set drivers [lmap iterm [$out_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
     if {[llength $drivers] != 1} { fail "scan_out\[$index\] has [llength $drivers] drivers" }

@@ -1,15 +1,14 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# scan_en may have no reader before the swap; the port's own net carries it
+# scan_en may have no net yet, since nothing reads it before the swap
 set scan_enable [[$block findBTerm scan_en] getNet]
 if {$scan_enable eq "NULL"} {
   set scan_enable [odb::dbNet_create $block scan_en]
   [$block findBTerm scan_en] connect $scan_enable
 }
 
-# the synchronous flops become scan flops of the same drive and threshold; flops with an
-# asynchronous reset (the reset synchronizers) have no scan twin and stay as they are
+# flops with an asynchronous reset (the reset synchronizers) have no scan twin and stay as they are
 set swapped 0
 foreach inst [$block getInsts] {
   if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> drive threshold]} continue

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Count the cells of a flat netlist by the top-level instance that holds them, and by threshold."""
 
 import collections
 import re

@@ -11,7 +11,8 @@ set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
 set_thread_count $::env(FLOW_THREADS)
 
-# one corner a session, since with several loaded the fast view takes the slow clock-to-output
+# one corner per session, because with several corners loaded the fast view takes the slow
+# clock-to-output
 set name $::env(FLOW_OUT)/$::env(FLOW_TOP)
 write_timing_model -library_name $::env(FLOW_TOP)_$::env(VIEW_CORNER) ${name}_$::env(VIEW_CORNER).lib
 puts "wrote ${name}_$::env(VIEW_CORNER).lib"

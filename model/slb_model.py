@@ -354,8 +354,8 @@ class SlbModel:
         elif opcode == SLOT_ADVANCE:
             self.slot = (self.slot + 1) & 0x1F
             if self.armed:
-                # the armed secret replaces the one of the slot two behind, which
-                # shares the new slot's parity; the previous slot keeps its secret
+                # the armed secret replaces the one of the slot two behind, which has the
+                # new slot's parity, so the previous slot keeps its secret
                 self.keys[self.slot & 1] = self.staged_key
                 self.armed = False
         elif opcode == EPOCH_ADVANCE:

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Global-route usage and overflow of daetra_slb by pin channel, from the router's region report."""
 
 import argparse
 import re
@@ -11,10 +10,9 @@ from pending import Failures
 CHANNELS = [f"channel_{index}" for index in range(5)]
 LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 
-# every macro pin faces into a channel, and the detailed router needs tracks there for the vias
-# and jogs that reach those pins, which global routing does not count; the B-step's buffers also
-# land there. A channel is therefore held to 70% of its global capacity on each layer, which
-# keeps close to a third of every layer free for pin access and later repair.
+# each channel is held to 70% of its global capacity on every layer. The detailed router needs
+# tracks there for the vias and jogs to the macro pins, which global routing does not count, and
+# the B-step's buffers land there too.
 CHANNEL_USAGE_PCT = 70.0
 
 ROW = re.compile(r"(\S+)\s+(M\d+)\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)$")

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF of daetra_slb and the flow's settings to the floorplan and scan targets."""
 
 import argparse
 import json
@@ -20,7 +19,7 @@ REPEATERS = ("BUF", "INV", "HB", "CKINV")
 OUTPUT_PINS = ("QN", "Q", "Y", "GCLK", "CON", "SN", "H", "L")
 APB_CHAINS = 1
 
-# edge of every port, from the port table of the specification
+# port edges (Daetra-SLB design specification, section Floorplan)
 PORT_SIDES = [
     (r"clk|rst_n|pclk|presetn", "north"),
     (r"desc_.*", "north"),
@@ -36,8 +35,6 @@ DEF_ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", 
 
 
 class Failures(list):
-    """Failures by item; an item listed in the pending file is reported and does not fail the check."""
-
     def __init__(self, pending):
         super().__init__()
         self.pending = pending
@@ -289,8 +286,6 @@ def check_routing_layers(design, flow_dir, failures):
 
 
 class Netlist:
-    """Connectivity of a DEF, with the pin directions that the chain checks need."""
-
     def __init__(self, design):
         self.design = design
         self.components = design["components"]
@@ -312,7 +307,7 @@ class Netlist:
     def master(self, inst):
         return self.components[inst]["master"]
 
-    # the clock port behind a clock pin, through clock gates and repeaters
+    # clock port behind a net
     def clock_port(self, net, depth=0):
         for inst, pin in self.design["nets"].get(net, []):
             if inst == "PIN" and pin in ("clk", "pclk"):
@@ -341,7 +336,7 @@ class Netlist:
                 found.extend(self.loads(self.pin_of.get((inst, "Y")), depth + 1))
         return found
 
-    # a register of another domain in the fan-in of the D pin, a few cells back
+    # fan-in from another domain
     def crosses_domain(self, flop, domain):
         frontier = [self.pin_of.get((flop, "D"))]
         for _ in range(6):

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Per-round record of the B-step timing ECO, held to the instance budget and the SLVT cap."""
 
 import argparse
 import csv
@@ -12,7 +11,7 @@ COLUMNS = ["round", "wns_ps", "tns_ps", "hold_ps", "slvt_pct", "added", "removed
            "moved", "touched", "touched_total", "touched_pct"]
 KINDS = ["added", "removed", "resized", "swapped", "moved"]
 
-# the specification's limits on the ECO: instances touched over all rounds, and the SLVT share
+# the specification's ECO limits
 TOUCHED_PCT = 4.0
 SLVT_PCT = 35.0
 

@@ -1,5 +1,3 @@
-"""Failures of an own check by item; an item listed in the pending file is reported and does not fail."""
-
 from pathlib import Path
 
 

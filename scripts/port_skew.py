@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Clock arrival of the port registers of daetra_slb against their mean, from port_skew.tcl's tables."""
 
 import argparse
 import sys

@@ -9,8 +9,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SKEW_SDC)
 set_propagated_clock [all_clocks]
 
-# parasitics: the final database's, else extracted from the detailed routes once for all
-# sessions of a run, else the placement estimate with the clock wires priced as the tree was built
+# parasitics, best available first
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set routed 0
@@ -24,6 +23,7 @@ if {[info exists ::env(SKEW_SPEF)] && $::env(SKEW_SPEF) ne ""} {
   read_spef $::env(SKEW_SPEF)
   set parasitics spef
 } elseif {$routed} {
+  # extracted once for all sessions of a run
   set spef [file dirname $::env(SKEW_OUT)]/extracted.spef
   if {![file exists $spef]} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -37,7 +37,7 @@ if {[info exists ::env(SKEW_SPEF)] && $::env(SKEW_SPEF) ne ""} {
   set parasitics placement
 }
 
-# port groups; clocks, resets and scan ports are left out
+# port groups without clocks, resets and scan
 set groups {
   desc {desc_tvalid desc_tdata[*] desc_tready}
   dec {dec_tvalid dec_tdata[*] dec_tready}
@@ -45,7 +45,7 @@ set groups {
   apb {apb_*}
 }
 
-# the registers behind a set of pins: their clock pins, macros and clock gates left out
+# register clock pins behind a set of pins
 proc register_clock_pins {pins} {
   global block
   set found {}

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Four-state reset simulation of the RTL of daetra_slb: no unknown output once reset has acted."""
 
 import argparse
 import json
@@ -15,8 +14,8 @@ APB_PERIOD_NS = 10.0
 # past the 256-cycle table sweep
 CYCLES_AFTER_RELEASE = 400
 
-# outputs by clock; a data output may be unknown only while its valid or ready is low, as the
-# interface document states for each stream and for the APB read data
+# a data output may be unknown while its valid or ready is low
+# (Daetra-SLB interface, section Ports)
 QUALIFIER = {"dec_tdata": "dec_tvalid", "pt_out_data": "pt_out_valid", "pt_out_keep": "pt_out_valid",
              "pt_out_last": "pt_out_valid", "pt_out_user": "pt_out_valid", "apb_prdata": "apb_pready"}
 OUTPUTS = {
@@ -24,8 +23,8 @@ OUTPUTS = {
             "data": ["dec_tdata", "pt_out_data", "pt_out_keep", "pt_out_last", "pt_out_user"]},
     "pclk": {"control": ["apb_pready", "apb_pslverr"], "data": ["apb_prdata"]},
 }
-# these are low from the moment their reset falls (interface document, Resets); the rest are judged
-# from the release, since the minimum reset length covers both synchronizers
+# these are low from the moment their reset falls (Daetra-SLB interface, section Resets). The rest
+# are judged from the release, since the minimum reset length covers both synchronizers.
 LOW_IN_RESET = {"desc_tready", "dec_tvalid", "pt_out_valid", "apb_pready"}
 
 TESTBENCH = """`timescale 1ns/1ps
@@ -68,7 +67,6 @@ endmodule
 
 
 def ports_of(files):
-    """Ports of the top module, with their direction and width, from its source."""
     text = next(Path(name).read_text() for name in files if Path(name).stem == "daetra_slb")
     header = re.search(r"module\s+daetra_slb\b.*?\((.*?)\);", text, re.S).group(1)
     header = re.sub(r"//.*", "", header)

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of a netlist of daetra_slb through every chain."""
 
 import argparse
 import json
@@ -47,7 +46,6 @@ endmodule
 
 
 def read_netlist(path):
-    """Instances of a flat netlist as master, name and pin to net; the ports with their widths."""
     text = Path(path).read_text()
     body = text[text.index(";") + 1:]
     ports, instances = {}, {}
@@ -70,14 +68,13 @@ def read_netlist(path):
 
 
 def trace_chains(instances, count):
-    """Length and inversion count of each chain from scan_in to scan_out, traced by connection."""
     loads = {}
     for name, (master, pins) in instances.items():
         for pin, net in pins.items():
             if pin not in OUTPUT_PINS:
                 loads.setdefault(net, []).append((name, pin))
 
-    # scan loads of a net through repeaters, which repair puts on chain nets too, with their inversions
+    # repair puts repeaters on chain nets too, so scan loads are traced through them with their inversions
     def scan_loads(net, inversions, depth=0):
         found = [(net, inversions)] if net.startswith("scan_out[") else []
         for name, pin in loads.get(net, []):
@@ -146,8 +143,8 @@ def prepare(args):
                  .replace("@STIMULUS@", str((out / "stimulus.hex").resolve())))
     (out / "scan_shift_tb.sv").write_text(testbench)
 
-    # the kit ships RVT models only; the netlist's LVT and SLVT cells get renamed copies, and the
-    # primitives, which live in the INVBUF file, are kept in the first copy alone
+    # the kit ships RVT models only, so the netlist's LVT and SLVT cells get renamed copies. The
+    # primitives, which live in the INVBUF file, are kept in the first copy alone.
     files = []
     for flavour in ("L", "SL"):
         for name in CELL_MODELS:

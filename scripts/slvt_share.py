@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Share of SLVT cells in a DEF or netlist of daetra_slb."""
 
 import argparse
 import re

@@ -1,7 +1,7 @@
 include = ["signoff/daetra_slb.limits.toml", "signoff/daetra_slb_common.toml"]
 design = "design.json"
 
-# the flow's build folder; another one is named with -D flow=FOLDER
+# flow build folder, overridden with -D flow=FOLDER
 [vars]
 flow = "build/flow"
 
@@ -10,7 +10,7 @@ synth = "$flow/synth/daetra_slb.v"
 def = "$flow/final/daetra_slb.def"
 gds = "$flow/final/daetra_slb.gds"
 
-# the workload run at the A-step period, the bench's default
+# workload at the testbench's default period (A-step)
 [power]
 workload = "test=workload"
 

@@ -1,7 +1,7 @@
 include = ["signoff/daetra_slb.limits.toml", "signoff/daetra_slb_common.toml"]
 design = "design.json"
 
-# the flow's build folder; another one is named with -D flow=FOLDER
+# flow build folder, overridden with -D flow=FOLDER
 [vars]
 flow = "build/flow"
 
@@ -11,7 +11,7 @@ synth = "$flow/synth/daetra_slb.v"
 def = "$flow/eco_final/daetra_slb.def"
 gds = "$flow/eco_final/daetra_slb.gds"
 
-# the workload run at the B-step period
+# workload at the B-step period
 [power]
 workload = "test=workload +period_ns=0.8888"
 
@@ -28,8 +28,7 @@ sdc = ["constraints/shift.sdc"]
 figure = "period_ns"
 max = 0.8888
 
-# logic, pins, outline and the clock tree of the routed A-step layout stay as they are; the ECO
-# sizes cells, swaps thresholds, adds buffers and moves cells
+# the ECO only sizes cells, swaps thresholds, adds buffers and moves cells
 [frozen]
 start = "$flow/final/daetra_slb.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]

@@ -1,5 +1,4 @@
-# ports that the locked limits leave out: the ready signals take the budget of the
-# interface they belong to, and every port has the same driver and load
+# ports that the locked limits leave out. The ready signals take the budget of their interface.
 [[timing.port]]
 name = "desc_tready"
 modes = ["func"]
@@ -36,9 +35,8 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
-# the supplies are fed as the chip's bumps would feed them, one
-# bump of each rail every 40 um across and 50 um up, each a 16 um pad over one M9 strap and taken
-# as three points along it
+# supplies fed as from the chip's bumps, one bump of each rail every 40 um across and 50 um up.
+# Each bump is a 16 um pad over one M9 strap and is taken as three points along it.
 [power]
 mode = "func"
 sources.VDD = [
@@ -109,8 +107,7 @@ sources.VSS = [
   ["M9", 387.16, 131.0], ["M9", 387.16, 169.0], ["M9", 387.16, 175.0], ["M9", 387.16, 181.0],
 ]
 
-# asynchronous resets: each is released through a reset synchronizer in its own domain and only
-# there; in shift both are held inactive, so the entry covers the functional mode alone
+# both resets are held inactive in shift, so this entry covers the functional mode alone
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
@@ -123,7 +120,7 @@ scheme = "synchroniser"
 from = ["u_control.u_core_reset.rst_n*", "u_control.u_apb_reset.rst_n*"]
 reason = "the core reset reaches the APB domain through u_core_reset_to_apb and the APB reset reaches the core through u_apb_reset_to_core, both two-flop synchronizers"
 
-# command handshake: one toggle each way, each through a two-flop synchronizer
+# command handshake toggles
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_control.request_toggle*"]
@@ -134,7 +131,7 @@ scheme = "synchroniser"
 from = ["u_control.ack_toggle*"]
 reason = "the command acknowledgment toggle enters the APB domain through the two-flop synchronizer u_ack_sync"
 
-# data held by the sending side until the toggle has crossed, taken on the synchronized toggle
+# data held across the handshake
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.request_opcode*", "u_control.request_address*", "u_control.request_select*", "u_control.data*", "u_control.control_enable*", "u_control.control_timeout*"]
@@ -145,7 +142,7 @@ scheme = "qualified"
 from = ["u_control.time_hold*", "u_control.ready_hold*", "u_control.count_hold*"]
 reason = "the held status bank is written by the core before the acknowledgment toggle and read by the APB side only on complete, which follows from u_ack_sync"
 
-# descriptor and decision fields that the interface leaves without function
+# unused interface fields
 [[allow]]
 what = "unread_input"
 names = ["desc_tdata[300]", "desc_tdata[304]", "desc_tdata[305]", "desc_tdata[306]", "desc_tdata[307]", "desc_tdata[308]", "desc_tdata[309]", "desc_tdata[310]", "desc_tdata[311]", "desc_tdata[312]", "desc_tdata[313]", "desc_tdata[314]", "desc_tdata[315]", "desc_tdata[316]", "desc_tdata[317]", "desc_tdata[318]", "desc_tdata[319]", "desc_tdata[320]", "desc_tdata[321]", "desc_tdata[322]", "desc_tdata[323]", "desc_tdata[324]", "desc_tdata[325]", "desc_tdata[326]", "desc_tdata[327]", "desc_tdata[328]", "desc_tdata[329]", "desc_tdata[330]", "desc_tdata[331]", "desc_tdata[332]", "desc_tdata[333]", "desc_tdata[334]", "desc_tdata[335]", "apb_pprot"]
