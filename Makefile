@@ -34,7 +34,7 @@ $(STAMPS)/floorplan: $(STAMPS)/synth FORCE
 	  flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl flow/checks.tcl flow/read_design.tcl,$(LAYOUT))
 
 $(STAMPS)/place: $(STAMPS)/floorplan FORCE
-	$(call stamp,$< flow/place.tcl flow/scan_stitch.tcl,$(LAYOUT))
+	$(call stamp,$< flow/place.tcl flow/passthrough.tcl flow/scan_stitch.tcl,$(LAYOUT))
 
 $(STAMPS)/cts: $(STAMPS)/place FORCE
 	$(call stamp,$< flow/cts.tcl flow/scan_reorder.tcl,$(FAST_LIBS) $(CLOCK_SLEW) $(CLOCK_SKEW) $(SETUP_MARGIN) $(HOLD_MARGIN))
@@ -125,11 +125,12 @@ $(FINAL_GDS): $(STAMPS)/final | $(ROUTED_DB)
 	tail -n 1 $(@D)/gds.log
 
 # a small picture for the documents and a large one in the build folder
-doc/layout.png: $(FINAL_GDS) flow/picture.tcl
+doc/layout.png: $(FINAL_GDS) flow/picture.py
 	@echo "layout pictures, log in $(FLOW_BUILD)/final/picture.log"
-	@QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(LEFS)" FLOW_DEF=$(FLOW_BUILD)/final/$(TOP).def \
-	  FLOW_PICTURES="$(FLOW_BUILD)/final/layout.png 640 $(FLOW_BUILD)/final/layout_large.png 4000" \
-	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/final/picture.log 2>&1 \
+	@FLOW_LEFS="$(LEFS)" FLOW_DEF=$(FLOW_BUILD)/final/$(TOP).def \
+	  FLOW_PICTURES="$(FLOW_BUILD)/final/layout.png 1000 $(FLOW_BUILD)/final/layout_large.png 4000" \
+	  FLOW_DENSITY_PICTURES="$(FLOW_BUILD)/final/routing.png 1000" \
+	  $(KLAYOUT) -zz -r flow/picture.py > $(FLOW_BUILD)/final/picture.log 2>&1 \
 	  || { tail -n 30 $(FLOW_BUILD)/final/picture.log; exit 1; }
 	@size=$$(stat -c %s $(FLOW_BUILD)/final/layout.png); echo "small picture $$size bytes"; test $$size -lt 300000
 	cp $(FLOW_BUILD)/final/layout.png $@

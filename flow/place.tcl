@@ -7,17 +7,19 @@ if {[info exists ::env(FLOW_HOOK)]} { source $::env(FLOW_HOOK) }
 set_thread_count $::env(FLOW_THREADS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# every switching port gets its own buffer, placed by the port, so that the port budgets see one
-# known driver and load; scan_en, under case analysis, gets its buffer tree from repair below
+# every switching port gets its own buffer beside the port, so that the port budgets see one known
+# driver and load
 buffer_ports -inputs -outputs
+
+source $::env(FLOW_DIR)/passthrough.tcl
 
 global_placement -timing_driven -density $::env(FLOW_DENSITY)
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
-# scan_en needs a buffer tree too, though it is held by case analysis; the hook may add the option
-# that lets repair buffer such nets. The slew margin leaves room for the routed wires, which took
-# the far end of the scan_en tree from the limit to 2% over it.
+# scan_en is held by case analysis but still needs a buffer tree, and the hook may add the repair
+# option for such nets. The slew margin leaves room for the routed wires, which took the far end of
+# the scan_en tree from the limit to 2% over it.
 if {![info exists ::repair_design_options]} { set ::repair_design_options {} }
 repair_design -slew_margin 10 {*}$::repair_design_options
 repair_timing -setup
