@@ -2,7 +2,7 @@ Daetra-SLB design specification
 ===============================
 
 Daetra-SLB is the TCP session-consistent load balancer of one 400 GbE port. It is a
-flat block on ASAP7 with about 50,000 cells and 11 SRAM macros, implemented at
+flat block on ASAP7 with about 71,000 cells and 11 SRAM macros, implemented at
 1.08 GHz (A-step, 925.9 ps) and raised to 1.125 GHz (B-step, 888.8 ps) by timing ECO
 on the routed A-step database. The RTL is pipelined for the B-step period. What is seen
 at the ports and registers, including every decision rule, the hash, the cookie and the
@@ -321,8 +321,11 @@ Power grid
 ----------
 
 The grid has M1 and M2 rails on every row, M5 straps at a 2.16 um pitch and M6 straps at
-4.32 um, M7 straps of 0.544 um at a 20 um pitch, and M8 and M9 straps of 1.6 um at a 20 um
-pitch, which are the block's supply pins and its feed points. M6 reaches M8 only through
+4.32 um, M7 straps of 0.544 um at a 10 um pitch, and M8 and M9 straps of 1.6 um at a 20 um
+pitch, which are the block's supply pins and its feed points. M7 has twice the straps of
+M8 because the park store, 6 um tall, lies under one M6 strap of each rail and draws about
+3.8 mW in the workload: with M7 at 20 um its current ran up to 10 um along that strap and
+its supply pins dropped 2.9%, against 1.3% elsewhere in the block. M6 reaches M8 only through
 the M7 straps, because a via stack from M5 straight to M8 leaves M6 landing pads that merge
 with the M6 straps into shapes wider than the M6 rules allow. The SRAMs' M4 supply pins
 join M5 straps over each macro. The vias above M6 use wider cut pitches than the defaults,
@@ -364,13 +367,27 @@ the registers around it and adds its 25 fF to no register's leaf net. The tree i
 50 ps of sink slew at the slow corner, and the clock pins are held to 60 ps at the typical
 corner.
 
+Scan
+----
+
+Every register outside the reset synchronizers is a scan flop. There are 16 chains, 15 on
+``clk`` and one on ``pclk``, between ``scan_in[i]`` and ``scan_out[i]`` on the south edge;
+they shift at 10 ns with ``scan_en`` high. The flops are swapped for scan flops after the
+floorplan and stitched by location after global placement, each ``clk`` chain in a
+vertical stripe of the core, north along its west half and back south along its east
+half. Once the clock tree is built, each chain is reordered leaf by leaf, so that the
+flops of one leaf buffer follow each other and only about one hop in fifteen crosses
+between leaves. A hop between leaves carries their skew into a path with no logic, and
+hold repair would otherwise buffer it. No chain ends on a synchronizer's first stage.
+
 Sizing
 ------
 
 ``PARK_DEPTH`` is the number of hazard entries: 32 in the plan, 24 to 48 accepted.
-Synthesis gave 72,941 cells at 32 and 70,688 at 24, against about 50,000 planned, so it
-is set to 24, the value nearest the plan. The design stays about 40% over its planned
-size with the parameter at that end of its range. The largest units are the table's read
+Synthesis gave 72,941 cells at 32 and 70,688 at 24, against the 50,000 first estimated, so it
+is set to 24, the accepted value nearest that estimate. The planned size is therefore about
+71,000 cells at ``PARK_DEPTH`` 24, and the outline and the cell ceiling of 100,000 follow
+from it. No function was cut and nothing was added to reach a size. The largest units are the table's read
 merge and write selection (13,577 cells) and the write queue's 16 whole-bucket words
 with their forwarding (13,082 cells); the figures are from the flow's first synthesis
 at SS with LVT cells.
