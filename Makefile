@@ -200,6 +200,31 @@ $(VIEWS)/$(TOP)_%.lib: $(VIEW_FINAL).gds $(VIEWS)/$(TOP).sdc flow/views.tcl
 	  > $(VIEWS)/$*.log 2>&1 || { tail -n 30 $(VIEWS)/$*.log; exit 1; }
 	@grep -c 'timing() *{' $@
 
+# views read back: the abstract with each timing model linked into an empty top, the netlist with
+# its parasitics timed at SS, and the SS model's port arcs against the budgets of the constraints
+READBACK_VIEWS ?= $(FLOW_BUILD)/views
+READBACK_OUT ?= $(READBACK_VIEWS)/readback
+READBACK = READBACK_VIEWS=$(READBACK_VIEWS) READBACK_OUT=$(READBACK_OUT) READBACK_TOP=$(TOP)
+
+.PHONY: views-readback views-readback-b
+views-readback:
+	rm -rf $(READBACK_OUT) && mkdir -p $(READBACK_OUT)
+	@$(foreach corner,$(VIEW_CORNERS),echo "link of the $(corner) view, log in $(READBACK_OUT)/link_$(corner).log"; \
+	  $(READBACK) READBACK_STEP=link READBACK_CORNER=$(corner) READBACK_TECH_LEF=$(firstword $(LEFS)) \
+	  $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/views_readback.tcl > $(READBACK_OUT)/link_$(corner).log 2>&1 \
+	  || { tail -n 20 $(READBACK_OUT)/link_$(corner).log; exit 1; };)
+	@echo "netlist with parasitics at the slow corner, log in $(READBACK_OUT)/block_slow.log"
+	@$(READBACK) READBACK_STEP=block READBACK_LIBS="$(LIBS)" sta -no_splash -threads $(THREADS) -exit scripts/views_readback.tcl \
+	  > $(READBACK_OUT)/block_slow.log 2>&1 || { tail -n 20 $(READBACK_OUT)/block_slow.log; exit 1; }
+	@echo "slow view against the budgets, log in $(READBACK_OUT)/view_slow.log"
+	@$(READBACK) READBACK_STEP=view READBACK_LIBS="$(LIBS)" sta -no_splash -threads $(THREADS) -exit scripts/views_readback.tcl \
+	  > $(READBACK_OUT)/view_slow.log 2>&1 || { tail -n 20 $(READBACK_OUT)/view_slow.log; exit 1; }
+	@$(READBACK) READBACK_STEP=table sta -no_splash -exit scripts/views_readback.tcl > $(READBACK_OUT)/table.rst; \
+	  status=$$?; cat $(READBACK_OUT)/table.rst; exit $$status
+
+views-readback-b:
+	@$(MAKE) --no-print-directory views-readback READBACK_VIEWS=$(FLOW_BUILD)/views_b
+
 equivalence: $(PLACED_DEF)
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/reference $(EQUIVALENCE_DIR)/netlist
 	@echo "equivalence reference, log in $(EQUIVALENCE_DIR)/reference.log"
