@@ -259,6 +259,11 @@ ci-flow: synth floorplan place equivalence early check-floorplan check-floorplan
 # reference model, test cases and protocol models
 PYTHON ?= python3
 
+# proofs that the surviving mutants are equivalent to the design, run outside CI
+.PHONY: formal-survivors
+formal-survivors:
+	$(PYTHON) tb/formal/prove.py
+
 .PHONY: cases cases-check model-test model bench-signoff ci
 
 cases:
