@@ -26,6 +26,8 @@ EQUIVALENCE = cd "$$(realpath $(EQUIVALENCE_DIR))" && eqcheck --config job.yaml
 # and apb_clk), which bound register-to-register paths only and no port arc
 LAYOUT_VIEWS = $(LAYOUT) --allow LPN-0006
 
-# the ECO rounds check antennas after routing, and the kit has no antenna rules (ANT-9700)
+# the ECO rounds check antennas after routing, and the kit has no antenna rules (ANT-9700). The A-step
+# runs the same rounds on its routed layout under its own constraints.
 ECO_FINAL_LAYOUT = $(subst FLOW_SDC=$(FUNC_SDC),FLOW_SDC=$(ECO_SDC),$(LAYOUT))
 ECO_LAYOUT = FLOW_ECO_HOOK=tools/eco_hook.tcl $(ECO_FINAL_LAYOUT) --allow ANT-9700
+ROUTE_ECO_LAYOUT = FLOW_ECO_HOOK=tools/eco_hook.tcl $(LAYOUT) --allow ANT-9700
