@@ -11,10 +11,11 @@ FLOORPLAN_DB := $(FLOW_BUILD)/floorplan/floorplan.odb
 PLACED_DEF := $(FLOW_BUILD)/place/placed.def
 CTS_DB := $(FLOW_BUILD)/cts/cts.odb
 ROUTED_DB := $(FLOW_BUILD)/route/routed.odb
+ROUTE_ECO_DB := $(FLOW_BUILD)/route_eco/eco.odb
 FINAL_GDS := $(FLOW_BUILD)/final/$(TOP).gds
 SIGNOFF_CONFIG ?= signoff/daetra_slb.toml
 
-.PHONY: synth floorplan place cts route final equivalence early check-floorplan check-floorplan-bad ci-flow
+.PHONY: synth floorplan place cts route route-eco final equivalence early check-floorplan check-floorplan-bad ci-flow
 
 # content stamps: a stage's stamp holds a hash of its scripts, its settings and the stamp of the
 # stage before, and is written again only when that hash changes, so that a stage runs again when
@@ -42,7 +43,11 @@ $(STAMPS)/cts: $(STAMPS)/place FORCE
 $(STAMPS)/route: $(STAMPS)/cts FORCE
 	$(call stamp,$< flow/route.tcl flow/congestion.tcl,$(SETUP_MARGIN) $(HOLD_MARGIN))
 
-$(STAMPS)/final: $(STAMPS)/route FORCE
+$(STAMPS)/route_eco: $(STAMPS)/route FORCE
+	$(call stamp,$< eco/eco.tcl tools/eco_hook.tcl,$(ROUTE_ECO_LAYOUT) $(ECO_ROUNDS) $(ECO_TOUCH_PERCENT) \
+	  $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+
+$(STAMPS)/final: $(STAMPS)/route_eco FORCE
 	$(call stamp,$< flow/final.tcl flow/gds.py,$(CELL_GDS))
 
 $(STAMPS)/eco: $(STAMPS)/final FORCE
@@ -110,12 +115,25 @@ $(ROUTED_DB): $(STAMPS)/route | $(CTS_DB)
 	cat $(@D)/congestion.rpt
 	grep -E '^(global route|worst slack|tns)' $(@D)/route.log
 
+# the A-step's last hold and slew misses are repaired on the routed database, on extracted wires,
+# by the same rounds as the B-step ECO under the A-step constraints
+route-eco: $(ROUTE_ECO_DB)
+
+$(ROUTE_ECO_DB): $(STAMPS)/route_eco | $(ROUTED_DB)
+	rm -rf $(@D) && mkdir -p $(@D)
+	@echo "timing ECO at 925.9 ps on the routed layout, log in $(@D)/eco.log"
+	@FLOW_STAGE=eco ECO_START=$(ROUTED_DB) FLOW_OUT=$(@D) FLOW_FAST_LIBS="$(FAST_LIBS)" \
+	  ECO_ROUNDS=$(ECO_ROUNDS) ECO_TOUCH_PERCENT=$(ECO_TOUCH_PERCENT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(ROUTE_ECO_LAYOUT) eco/eco.tcl \
+	  > $(@D)/eco.log 2>&1 || { tail -n 30 $(@D)/eco.log; exit 1; }
+	cat $(@D)/rounds.csv
+
 final: $(FINAL_GDS) doc/layout.png
 
-$(FINAL_GDS): $(STAMPS)/final | $(ROUTED_DB)
+$(FINAL_GDS): $(STAMPS)/final | $(ROUTE_ECO_DB)
 	rm -rf $(@D) && mkdir -p $(@D)
 	@echo "final database, netlist, parasitics and timing, log in $(@D)/final.log"
-	@FLOW_STAGE=final FLOW_ROUTED=$(ROUTED_DB) FLOW_OUT=$(@D) FLOW_FAST_LIBS="$(FAST_LIBS)" $(LAYOUT) flow/final.tcl \
+	@FLOW_STAGE=final FLOW_ROUTED=$(ROUTE_ECO_DB) FLOW_OUT=$(@D) FLOW_FAST_LIBS="$(FAST_LIBS)" $(LAYOUT) flow/final.tcl \
 	  > $(@D)/final.log 2>&1 || { tail -n 30 $(@D)/final.log; exit 1; }
 	grep -E '^(corner|worst slack|tns)|\((MET|VIOLATED)\)' $(@D)/final.log
 	@echo "GDS merge, log in $(@D)/gds.log"

@@ -92,7 +92,7 @@ set total 0
 # repair rounds
 set setup_margin $::env(ECO_SETUP_MARGIN)
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
-  if {$wns >= $setup_margin && $hold >= 0} break
+  if {$wns >= $setup_margin && $hold >= $::env(ECO_HOLD_MARGIN)} break
   set before [instance_state $block]
   eco_round $rules $setup_margin $::env(ECO_HOLD_MARGIN)
   set after [instance_state $block]
