@@ -288,8 +288,16 @@ leaves 412.2 - 299.4 - 4 x 2.0 = 104.8 um for the channels, 20.95 um each; the p
 16 um was the figure for 52,500 cells. The pinless edges of neighbouring pairs meet with
 2 um between them under a placement blockage, and the macros have a 1.08 um halo. The
 row spans y = 54.0 to 138.0 um, which leaves a south band of 51.8 um and a north band of
-52.1 um. The park store sits in the south band under the centre channel, beside the
-hazard set and the decision logic.
+52.1 um. The park store macro sits in the south band under the centre channel.
+
+Apart from the two pass-through stages, which are fenced over bank 2 and bank 5 (see
+``flow/passthrough.tcl``), the units are placed by the timing-driven placer with no region.
+In the routed layout of commit 407c650 the ingress, flow hash and cookie lie in the north band
+(mean x of 279, 299 and 363 um), the decision logic in the south band (x 293 um) and the APB
+logic in the south-east corner, as planned. The placer put the hazard set in the north-west of
+the north band (x 79 um) and the park logic in the south-west (x 102 um), not beside the park
+store under the centre channel, and spread the table, compare and write queue over both bands
+around the centre. Timing is met with that placement, so no region was added.
 
 .. list-table::
    :header-rows: 1

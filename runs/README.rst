@@ -123,6 +123,22 @@ estimate.
      - 0 (no reserve)
      - 0 (DRC and LVS pass)
      - A 39,561, B 39,563
+   * - ``make final eco-final``, M7 at 10 um, chains reordered by leaf (``ir_park_store.rst``, ``cell_breakdown.rst``)
+     - routed, filled, GDS, both steps; scan shift passes
+     - A +20.9, B +15.3 (extracted)
+     - 0
+     - A +8.2, B +12.4 (extracted)
+     - 0 (no reserve)
+     - not run
+     - A 39,219, B 39,224
+   * - ``make final eco-final`` with pass-through fences (``passthrough_fences.rst``), commit 407c650
+     - routed, filled, GDS, both steps; own checks pass
+     - A +14.5, B +15.0 (extracted)
+     - 0
+     - A +6.3, B +14.3 (extracted)
+     - 0 (no reserve)
+     - see the release run
+     - A 39,190, B 39,230
 
 Area is the layout tool's design area (standard cells and macros, without fill). The route runs
 are recorded in ``route_pin_edges.rst``, the port buffers and scan-clock constraints in
