@@ -192,7 +192,7 @@ VIEWS ?= $(FLOW_BUILD)/views
 VIEW_FINAL ?= $(FLOW_BUILD)/final/$(TOP)
 VIEW_FUNC_SDC ?= $(FUNC_SDC)
 VIEW_CORNERS := slow typical fast
-VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(VIEWS)/$(TOP).lef
+VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_logic.v
 
 .PHONY: views views-b
 views: $(VIEW_FILES)
@@ -209,7 +209,7 @@ $(VIEWS)/$(TOP).sdc: $(VIEW_FUNC_SDC)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS)/$(TOP).lef: $(VIEWS)/$(TOP)_slow.lib
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_logic.v: $(VIEWS)/$(TOP)_slow.lib
 
 $(VIEWS)/$(TOP)_%.lib: $(VIEW_FINAL).gds $(VIEWS)/$(TOP).sdc flow/views.tcl
 	@echo "timing model at the $* corner, log in $(VIEWS)/$*.log"

@@ -228,8 +228,11 @@ register clock arrival. With ideal clocks it takes the block's registers as cloc
 edge, and the budgets apply as written. The run record Views read back measured that arrival at
 SS on the layout of commit aa8e1b3 (292.7 ps on ``clk``, 137.3 ps on ``pclk``), found every
 representative port within its budget in the views and in the netlist, and found the slow views
-up to 25 ps optimistic against the netlist at the ``clk`` ports, so a chip-level run with the
-views needs that much margin at the block's ports.
+up to 25 ps optimistic against the netlist at the ``clk`` ports. Most of that gap is the
+driving cells, which the netlist's timing puts on every input, ``clk`` among them, and the views
+leave to the chip; with the same port conditions on both the two agree within about 15 ps. A
+chip-level run must give the block's inputs the drivers that the chip has, and keep that
+margin at the block's ports.
 
 Scan
 ----
@@ -405,9 +408,12 @@ under the flow's build folder (``build/flow`` unless ``FLOW_BUILD`` names anothe
      - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C),
        libraries ``daetra_slb_slow``, ``daetra_slb_typical`` and ``daetra_slb_fast``
    * - ``daetra_slb.v``
-     - gate netlist
+     - gate netlist with the physical-only cells (fill, decap, tap and end cells)
+   * - ``daetra_slb_logic.v``
+     - gate netlist without them, for simulation and equivalence checking
    * - ``daetra_slb.spef``
-     - parasitics of the flow's extraction
+     - parasitics of the flow's extraction. The kit has one set of extraction rules, so this
+       one file serves the slow, typical and fast corners.
    * - ``daetra_slb_func.sdc``, ``daetra_slb_shift.sdc``
      - constraints of the functional and shift modes
    * - ``daetra_slb.sdc``

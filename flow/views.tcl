@@ -17,7 +17,16 @@ set name $::env(FLOW_OUT)/$::env(FLOW_TOP)
 write_timing_model -library_name $::env(FLOW_TOP)_$::env(VIEW_CORNER) ${name}_$::env(VIEW_CORNER).lib
 puts "wrote ${name}_$::env(VIEW_CORNER).lib"
 
+# the logical netlist leaves out fill, decap, tap and end cells, which have no function
 if {$::env(VIEW_CORNER) eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $name.lef
   puts "wrote $name.lef"
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} { lappend physical [$master getName] }
+    }
+  }
+  write_verilog -remove_cells $physical ${name}_logic.v
+  puts "wrote ${name}_logic.v without [llength $physical] physical-only cell types"
 }
