@@ -414,3 +414,8 @@ and hold is met. At most 4% of the A-step's instances (fill and taps not
 counted) may be added, removed, resized, swapped or moved over all rounds, counted round
 by round, so an instance touched in two rounds counts twice. Each round's worst and total
 setup slack, worst hold slack, SLVT share and changes by kind go into the ECO's record.
+
+The A-step layout gets the same rounds under its own constraints on its routed database
+(``make route-eco``), before its final stage and before the B-step starts from it. The route
+stage repairs hold and slew on estimated wires, and a few input ports read short of hold on
+extracted wires; the A-step's rounds repair them there, with the same margins.

@@ -1,3 +1,4 @@
 round,wns_ps,tns_ps,hold_ps,slvt_pct,added,removed,resized,swapped,moved,touched,touched_total,touched_pct
-0,-10.9,-171.1,3.8,24.57,0,0,0,0,0,0,0,0.00
-1,15.5,0.0,9.0,24.68,7,0,221,137,17,382,382,0.40
+0,-14.9,-486.0,14.3,22.21,0,0,0,0,0,0,0,0.00
+1,13.0,0.0,14.3,22.41,56,0,386,237,75,754,754,0.82
+2,15.6,0.0,14.3,22.41,33,0,22,7,2,64,818,0.89
