@@ -346,18 +346,20 @@ counted at the powers of the design specification (4 mW for each 256x256 bank, 2
      - B-step, 888.8 ps
    * - Power in the workload
      - recorded
-     - from the release run
-     - from the release run
+     - 113.1 mW
+     - 116.2 mW
    * - Static IR drop, ``VDD``
      - 3%
-     - from the release run
-     - from the release run
+     - 1.57% (11.0 mV)
+     - 1.62% (11.3 mV)
    * - Static IR drop, ``VSS``
      - 3%
-     - from the release run
-     - from the release run
+     - 2.04% (14.3 mV)
+     - 2.11% (14.7 mV)
 
-The cells marked "from the release run" are filled in from the sign-off run of the release.
+The figures are from the release run (run record Release run). The worst point of both rails is
+the park store's supply pins at (215.6, 31.6) um, so the block uses at most 2.11% of the 3% and
+leaves 0.89 points to the chip's own grid and bumps, which add to it.
 
 SRAM macros
 -----------

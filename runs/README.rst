@@ -139,6 +139,22 @@ estimate.
      - 0 (no reserve)
      - see the release run
      - A 39,190, B 39,230
+   * - ``make signoff`` on a clean checkout of 926bcd7 (``signoff_whole_h.rst``), stopped
+     - A-step failed hold at two input ports and slew at one pin; B-step passed what ended
+     - sign-off: met on both steps (B slack 39 of 39)
+     - 0
+     - A -4.3 (func, FF)
+     - 0
+     - 0 (DRC and LVS pass)
+     - as above
+   * - ``make signoff`` on a clean checkout of 47b5e3a, with the A-step ECO stage (``signoff_whole_i.rst``)
+     - SIGNOFF PASS on both steps, every own check passes
+     - sign-off: A +30.5, B +18.1 (func, SS)
+     - 0
+     - A +5.8, B +5.8 (func, FF)
+     - 0
+     - 0 (DRC and LVS pass)
+     - cell area 13,770 (A), 13,780 (B) by sign-off
 
 Area is the layout tool's design area (standard cells and macros, without fill). The route runs
 are recorded in ``route_pin_edges.rst``, the port buffers and scan-clock constraints in

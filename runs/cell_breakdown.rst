@@ -90,5 +90,6 @@ rose to 1,094. 687 of them end in cells of the table unit and most of those star
 (277 chains) or in one or two levels of logic; the cause of that rise was not traced further. Hold repair keeps 15 ps of margin (``HOLD_MARGIN``), which
 the sign-off run's fast corner needs, since its hold WNS was +3.1 to +6.7 ps on earlier layouts.
 
-The sign-off run of the release records the cell count that it read, which includes the ECO's
-cells on the B-step.
+The A-step ECO stage, added after the pass-through fences, put 351 more hold buffers on the
+routed layout (``runs/signoff_whole_h.rst``). The release run's layouts hold 92,336 cells
+(A-step: 3,802 of them hold buffers) and 92,425 (B-step), counted by the same script.

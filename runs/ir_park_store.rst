@@ -41,12 +41,16 @@ macro grid unconnected to the core grid and was dropped.
    * - park store alone, VSS, grid-only analysis
      - 17.1 mV
      - 10.0 mV
-   * - A-step, sign-off, worst rail
-     - 2.93% (VSS, 20.5 mV), whole run of 95c9235
-     - see the release run's record
-   * - B-step, sign-off, worst rail
+   * - A-step, sign-off, VDD and VSS
+     - 2.36% and 2.93% (20.5 mV), whole run of 95c9235
+     - 1.57% and 2.04% (14.3 mV), release run of 47b5e3a
+   * - B-step, sign-off, VDD and VSS
      - not measured
-     - see the release run's record
+     - 1.62% and 2.11% (14.7 mV), release run of 47b5e3a
 
 The M7 straps take about 16% of the M7 tracks instead of 8%. The centre channel's M7 use in
 the first global route, which holds no capacity back, rose from 58.6% to 63.8% (own bound 70%), on the layouts of commits aa8e1b3 and 2db9499.
+
+The park store's supply pins are still the worst point of both rails in the release run, with
+the next worst at map 1 on VSS (8.2 mV) and bank 5 on VDD (5.2 mV), read in the unfinished run
+of commit 926bcd7 on the same grid.

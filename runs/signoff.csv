@@ -11,19 +11,19 @@ daetra_slb,bench_parked_descriptors,794
 daetra_slb,bench_release_delay_max_cycles,20
 daetra_slb,bench_releases_judged,722
 daetra_slb,bench_table_writes,368
-daetra_slb,cell_area_um2,14035.1
+daetra_slb,cell_area_um2,13770.3
 daetra_slb,core_area_um2,77467.4
 daetra_slb,die_area_um2,80078.7
 daetra_slb,excepted_endpoints,1692
 daetra_slb,exceptions,14
-daetra_slb,hold_slack_ns,0.003148
+daetra_slb,hold_slack_ns,0.005769
 daetra_slb,max_delays_ns,10.9259
 daetra_slb,period_ns,0.9259
-daetra_slb,power_mw,112.931
-daetra_slb,setup_slack_ns,0.025691
+daetra_slb,power_mw,113.125
+daetra_slb,setup_slack_ns,0.030485
 daetra_slb,synth_cells,70858
 daetra_slb,timed_endpoints,67352
-daetra_slb,wire_length_um,1.61352e+06
+daetra_slb,wire_length_um,1.64108e+06
 daetra_slb_b,bench_cycles,72039
 daetra_slb_b,bench_decisions_judged_for_latency,11265
 daetra_slb_b,bench_descriptors_per_kcycle,1000
@@ -36,15 +36,16 @@ daetra_slb_b,bench_parked_descriptors,794
 daetra_slb_b,bench_release_delay_max_cycles,20
 daetra_slb_b,bench_releases_judged,722
 daetra_slb_b,bench_table_writes,368
-daetra_slb_b,cell_area_um2,14057
+daetra_slb_b,cell_area_um2,13780.4
 daetra_slb_b,core_area_um2,77467.4
 daetra_slb_b,die_area_um2,80078.7
 daetra_slb_b,excepted_endpoints,1692
 daetra_slb_b,exceptions,14
-daetra_slb_b,hold_slack_ns,0.003449
+daetra_slb_b,hold_slack_ns,0.005822
 daetra_slb_b,max_delays_ns,10.8888
 daetra_slb_b,period_ns,0.8888
-daetra_slb_b,setup_slack_ns,0.015108
+daetra_slb_b,power_mw,116.195
+daetra_slb_b,setup_slack_ns,0.018092
 daetra_slb_b,synth_cells,70858
 daetra_slb_b,timed_endpoints,67352
-daetra_slb_b,wire_length_um,1.61369e+06
+daetra_slb_b,wire_length_um,1.6413e+06
