@@ -377,3 +377,36 @@ netlist, so hold at FF rests on the flow's and the sign-off's runs. The shift co
 GDS and the SPEF itself were not read back beyond their use above. The SPEF is the flow's own
 extraction, not the sign-off's. The figures are those of the layout of commit aa8e1b3 and are to
 be refreshed from the release.
+
+Release layout
+--------------
+
+``make views-readback`` and ``make views-readback-b`` were run again on the views that the
+release run built (commit 47b5e3a). Every view links with the same 1,769 signal pins and two
+supply pins, and every listed port fits its budget in the view and in the netlist, on both
+steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow corner
+     - A-step
+     - B-step
+   * - netlist with SPEF, setup WNS and hold WNS
+     - +22.3 ps, +19.4 ps
+     - +15.3 ps, +19.3 ps
+   * - mean register clock arrival, ``clk``
+     - 322.2 ps
+     - 322.4 ps
+   * - minimum period of ``clk`` in the slow, typical and fast views
+     - 903.7, 719.8, 686.1 ps
+     - 873.2, 719.8, 686.2 ps
+   * - Liberty area
+     - 38,612.5 um2
+     - 38,622.6 um2
+   * - largest gap, view slack less netlist slack
+     - 24.4 ps setup (``pt_in_data[261]``), 27.3 ps hold (``pt_in_valid``)
+     - 24.5 ps setup, 27.3 ps hold
+
+The gaps are the same size as on the layout of commit aa8e1b3, and were not traced further on
+this layout.
