@@ -47,10 +47,10 @@ Nothing is open against the sign-off. These limits of the release are known:
 - The timing-driven placer put the hazard set in the north-west of the north band and the park
   logic in the south-west, not beside the park store under the centre channel as the plan
   has it (design specification, section Floorplan). Timing is met with that placement.
-- The slow Liberty views read the port slacks of `clk` inputs up to 25 ps better than the
-  netlist with its SPEF, mostly because the views leave the ports' driving cells to the chip;
-  with the same port conditions the two agree within about 15 ps (`runs/views_readback.rst`,
-  layout of commit aa8e1b3, not yet repeated on the release layout).
+- The slow Liberty views read the port slacks of `clk` inputs up to 24.5 ps (setup) and 27.3 ps
+  (hold) better than the netlist with its SPEF on the release layouts, mostly because the views
+  leave the ports' driving cells to the chip; on the layout of commit aa8e1b3, with the same
+  port conditions on both, the two agreed within about 15 ps (`runs/views_readback.rst`).
 - The three mutants that survive the sign-off command's mutant check are proved equivalent
   to the design by the project's own proofs, outside the command (`tb/README.rst`).
 - The planned size is about 71,000 cells at `PARK_DEPTH` 24, against the 50,000 first
