@@ -108,7 +108,7 @@ writes, and the flow through global placement: synthesis, floorplan, placement w
 scan stitching, an equivalence proof of the placed netlist against the RTL, the early
 sign-off of the constraints and taps, the floorplan check, and the own checks that apply
 at placement (scan shift, reset, SLVT share), each also shown to fail on its bad input. It
-took 11 minutes 28 seconds on a clean checkout of commit 3dc582b with an empty `HOME`.
+took 8 minutes 34 seconds on a clean checkout of commit 6fa83a8 with an empty `HOME`.
 `.ci/run` first checks the machine's own tools (the sign-off command and those listed in
 `tools/commands.txt`), installs missing Debian packages with apt-get and pytest with pip.
 
