@@ -36,9 +36,15 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-clock_tree_synthesis -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -root_buf BUFx12f_ASAP7_75t_L -max_sink_slew $::env(FLOW_CLOCK_SLEW) -max_skew $::env(FLOW_CLOCK_SKEW) \
-  -apply_ndr none
+# register tree, one per clock source and one below each clock gate
+# Built from BUFx8 and up with a BUFx24 root, it has 7 levels and half the cells of a tree that
+# may use BUFx4f and BUFx6f, and reaches the registers about 30 ps sooner. That cuts the derated part
+# of each path outside the shared tree, which is what the SRAM write-data hold repair paid for.
+# The upper levels keep the builder's double spacing, which keeps coupling off the shared part of
+# the tree; the kit sets no current limits, so no wider rule is asked.
+clock_tree_synthesis -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+  -root_buf BUFx24_ASAP7_75t_L -max_sink_slew $::env(FLOW_CLOCK_SLEW) -max_skew $::env(FLOW_CLOCK_SKEW) \
+  -apply_ndr half
 
 # leaf buffers of the register tree
 proc leaf_drivers {block} {

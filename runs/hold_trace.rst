@@ -1,0 +1,112 @@
+Hold repair on the SRAM write data
+==================================
+
+The release A-step holds 3,802 hold cells. Counted by ``scripts/cell_breakdown.py`` on the release
+run's final netlist, 1,183 chains end in other logic, 468 on register data inputs and 425 on scan
+inputs. The same script reads 1,094 chains in other logic, the figure that ``runs/cell_breakdown.rst``
+gives for commit 407c650, on the release run's database after the repair on the global routes.
+
+Trace
+-----
+
+Each hold buffer that ends a chain was timed on the release run's final database with the
+sign-off run's SS and FF parasitics, by the worst hold path through its output at each corner.
+The chains in other logic end, by that path, at these endpoints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint of the worst path
+     - Chains
+   * - table banks, write data (``u_table.g_bank[*].u_bank.u_macro``)
+     - 906
+   * - map 1, write data
+     - 104
+   * - ingress descriptor registers
+     - 45
+   * - hazard set registers
+     - 37
+   * - pass-through registers
+     - 18
+   * - park store
+     - 14
+   * - others
+     - 17
+
+So the table unit's chains sit on the write data of the banks, behind the multiplexers that merge
+the install words into the bucket. Only 168 of the chains in other logic were put in by the
+repair after the tree; the rest came from the repair on the global routes (355, 1 and 1,273 cells
+in its three hold passes) and the A-step ECO. A typical path at FF::
+
+   194.7  u_install.word[3627]$_DFFE_PP_/CLK   (clkbuf_leaf_156_clk, 8 levels)
+   315.8  u_table.g_bank[4].u_bank.u_macro/wd_in[43]   (data arrival, 24.4 ps of it hold cells)
+   225.7  u_table.g_bank[4].u_bank.u_macro/clk  (clkbuf_memory_7)
+     8.4  clock uncertainty
+    -6.9  clock reconvergence pessimism (the trees part after the first level)
+    55.0  library hold time (50 ps, derated by 1.10)
+    33.6  slack (MET)
+
+The hold requirement at a bank's write data is the SRAM's 50 ps of hold with its 1.10 derate,
+plus the uncertainty, plus the bank clock's lead over the install registers. Over the 906 table
+chains the bank clock reaches the macro 15.6 to 46.8 ps after the launching register (median 31.7
+ps) at FF. Of that, about 15 ps is the 0.95 and 1.05 derate on the roughly 150 ps of tree that the
+two do not share, and 8 ps is the SRAM's own buffer, which drives the 25 fF pin more slowly than a
+leaf drives its registers. The same cone is the setup-critical path of the block: at the first
+global route the worst setup endpoints are the banks' write data (-32.7 ps), from the bank select
+``u_hash.s2_bank``. Setup repair there sizes the merge logic up, and the hold repair that follows
+pads the install words again.
+
+At FF on the sign-off parasitics, with the chain's own delay taken off the worst path through it,
+98 of the 906 table chains would miss hold, 310 would meet it by less than the 15 ps repair
+margin, and 498 would meet it by more. That last figure is an estimate: it leaves out the change
+of load when the cells go. 214 of the 1,141 chains in other logic would meet at SS and miss only
+at FF.
+
+Cause and fix
+-------------
+
+The cause is the tree: a deep tree whose branches share only the root, under derates that charge
+a tenth of the unshared latency, on a path whose endpoint needs 55 ps of hold. The fast corner and
+the 15 ps margin add to it but are common to all paths. ``flow/cts.tcl`` now builds the tree from
+BUFx8 to BUFx24 with a BUFx24 root (``runs/clock_tree_plan.rst``), 7 levels and about 36 ps less
+latency at SS. The repair margins are unchanged.
+
+Two other fixes were tried and dropped. A BUFx24 on each SRAM clock pin clocks the banks sooner,
+but setup on the write data then closed at 0.0 ps and the repair after the tree put in 2,143 hold
+cells instead of 1,847. A tree with larger leaves (32 pins within 50 um) put in 1,598 after the
+tree but 2,037 more on the global routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold cells
+     - Release tree
+     - New tree
+   * - after the clock-tree repair
+     - 1,847
+     - 1,670
+   * - after the repair on the global routes, in the database
+     - 3,451
+     - 2,249
+   * - chains ending in other logic, same database
+     - 1,094
+     - 259
+   * - chains on register data inputs and scan inputs, same database
+     - 418 and 379
+     - 491 and 596
+   * - WNS setup and hold after the repair on the global routes
+     - +8.2 and +15.0 ps
+     - +7.5 and +15.0 ps
+
+Both columns were built from the release placed database at 4 threads. The release column was
+run again from the release run's clock-tree database.
+
+Not done
+--------
+
+Detailed routing, the A-step ECO and sign-off were not run on the new tree, so the final hold cell
+count and the hold WNS at FF on extracted wires are not known. Scan-input chains rose from 379 to
+596. Scan hops between leaves fell from 1,222 to 620, but hops within one leaf that sit behind
+hold cells rose from 385 to 725, on leaves that drive more flops over a wider area. That was not
+traced. The chain trace was made on the release
+layout only, not on the new one.
