@@ -13,7 +13,10 @@ buffer_ports -inputs -outputs
 
 source $::env(FLOW_DIR)/passthrough.tcl
 
-global_placement -timing_driven -density $::env(FLOW_DENSITY)
+# the placer does no buffering or sizing of its own while it spreads, so that the buffer trees are
+# built by the repairs below on the final places. Its own pass had put in 12,058 buffers and
+# inverters, of which the setup repair took out some 3,500 again.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(FLOW_DENSITY)
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
