@@ -378,7 +378,8 @@ own-checks-bad:
 
 reset-x:
 	rm -rf $(OWN_BUILD)/reset && mkdir -p $(OWN_BUILD)/reset
-	@python3 scripts/reset_x.py prepare --design $(DESIGN_JSON) --models $(SRAM_MODELS) --out $(OWN_BUILD)/reset
+	@python3 scripts/reset_x.py prepare --design $(DESIGN_JSON) --models $(SRAM_MODELS) scripts/models/icg.v \
+	  --out $(OWN_BUILD)/reset
 	@$(call RESET_SIMULATION,$(OWN_BUILD)/reset/files.f) > $(OWN_BUILD)/reset/sim.log 2>&1; \
 	  python3 scripts/reset_x.py check --status $$? --log $(OWN_BUILD)/reset/sim.log
 
@@ -389,7 +390,7 @@ reset-x-bad:
 	sed -i -f $(OWN_BAD)/reset_bad.sed $(OWN_BUILD)/reset_bad/rtl/slb_decision.sv
 	! cmp -s rtl/slb_decision.sv $(OWN_BUILD)/reset_bad/rtl/slb_decision.sv
 	@python3 scripts/reset_x.py prepare --design $(DESIGN_JSON) --rtl-root $(OWN_BUILD)/reset_bad \
-	  --models $(SRAM_MODELS) --out $(OWN_BUILD)/reset_bad
+	  --models $(SRAM_MODELS) scripts/models/icg.v --out $(OWN_BUILD)/reset_bad
 	@$(call RESET_SIMULATION,$(OWN_BUILD)/reset_bad/files.f) > $(OWN_BUILD)/reset_bad/sim.log 2>&1; \
 	  ! python3 scripts/reset_x.py check --status $$? --log $(OWN_BUILD)/reset_bad/sim.log --pending /dev/null \
 	  > $(OWN_BUILD)/reset_bad/check.log

@@ -4,6 +4,7 @@
     "rtl/slb_pkg.sv",
     "rtl/slb_sync.sv",
     "rtl/slb_reset_sync.sv",
+    "rtl/slb_clock_gate.sv",
     "rtl/slb_sram_bank.sv",
     "rtl/slb_sram_map.sv",
     "rtl/slb_sram_park.sv",

@@ -147,3 +147,16 @@ found while the specification was written.
      - None: a SYN cookie cannot tell a late packet from the first ACK. The engine
        resets the connection, as it would for any packet of an unknown connection.
      - messages model (reached by a cover)
+   * - C1
+     - Clock gates were added after RTL freeze. A gate sits above its registers in the clock
+       tree, so an enable that waits for the S6 park decision or for ``dec_tready`` reaches it
+       too late. A gate whose test enable is not ``scan_en`` can stay closed in shift, and its
+       flops drop out of their chain. A gated register with a synchronous reset keeps its
+       unknown start value while its gate is closed in reset.
+     - high
+     - Wider enables whose extra loads are never read for the write queue words, the hazard
+       tags and the hazard entry state, and the output register left ungated. Every test
+       enable is ``scan_en``. The enable of every gate in front of registers with a reset
+       includes that reset.
+     - every bench run on the gated RTL; reset simulation and scan shift of the placed
+       netlist (own checks); timing of the gate enables after the clock tree

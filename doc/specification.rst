@@ -36,7 +36,8 @@ is in register ``Sk`` in cycle ``n + k``.
      - north band
    * - S2
      - flow hash done (bank, bucket, tag, hazard tag, map index); bank and map address
-       registers; cookie round 1
+       registers; the bank read decode (one bit a bank), so that the bank enables and the
+       write queue's channel selects start from a register; cookie round 1
      - north band, above each channel
    * - S3
      - SRAM read of the bank and the active map (the SRAMs sample the S2 address);
@@ -374,6 +375,122 @@ nearest its clock pin, driven from that buffer's input, so that it is clocked at
 the registers around it and adds its 25 fF to no register's leaf net. The tree is built for
 50 ps of sink slew at the slow corner, and the clock pins are held to 60 ps at the typical
 corner.
+
+Clock gating
+------------
+
+Registers that load on a shared enable are clocked through an integrated clock gate rather
+than holding their value through a multiplexer. Each gate is an instance of
+``slb_clock_gate``, the wrapper of the kit cell ``ICGx1_ASAP7_75t_L``, so that gates are
+instantiated behind a wrapper as the SRAMs and synchronizers are, and synthesis keeps them.
+A gated register loads on every edge of its gated clock. The cell's latch takes the enable
+while the clock is low, so the gated clock cannot glitch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 58
+
+   * - Group
+     - Gates
+     - Flops a gate
+     - Enable
+   * - write queue slot: word, bank and bucket
+     - 16
+     - 275
+     - S5 holds a TCP descriptor, and the slot holds its bucket or, if none does, is the
+       lowest free slot
+   * - write queue slot: its row of the age order
+     - 16
+     - 16
+     - S5 holds a TCP descriptor whose bucket has no word in the queue, and the slot is the
+       lowest free slot or holds a word
+   * - decision FIFO entry
+     - 16
+     - 77
+     - a decision or release arrives and the write pointer is at the entry
+   * - park ring position: connection index, hazard entry, flags
+     - 64
+     - 21
+     - a park is written at the position
+   * - read-ahead record
+     - 4
+     - 50
+     - a store read returns or a park goes straight to the read-ahead FIFO, and the
+       FIFO's tail is at the record
+   * - hazard entry: tag and queue slot
+     - 24
+     - 36
+     - the entry is the lowest free entry
+   * - hazard entry: held, written, park count
+     - 23
+     - 9
+     - reset, or the entry is held or is the lowest free entry
+   * - cookie key
+     - 2
+     - 128
+     - reset, a key load of that key, or a slot advance that loads the staged secret into it
+   * - staged secret
+     - 1
+     - 128
+     - ``KEY_STAGE`` command
+   * - command registers: opcode, address, key select, data, enable, timeout
+     - 1
+     - 147
+     - a new request from the APB side
+   * - event counter
+     - 8
+     - 32
+     - reset, or the counter's event
+   * - held counters
+     - 1
+     - 256
+     - ``SNAPSHOT`` command
+   * - held status: time and ready
+     - 1
+     - 13
+     - command executed
+   * - APB counter registers, on ``pclk``
+     - 1
+     - 256
+     - APB reset, or the completion of a ``SNAPSHOT``
+
+The RTL holds 178 gates. Entry 0 of the hazard set is the lowest free entry whenever it is not
+held, so its state is clocked without a gate. Synthesis removes the ring position of each
+read-ahead record, which only an assertion reads. The synthesized netlist (``make synth`` on the
+RTL of release 1.1) has 178 gates in front of 9,791 of its 15,275 flops, and 54,655 cells
+against 70,869 for release 1.0, because the hold multiplexers of the gated registers are gone.
+
+Some enable registers are left on the free-running clock:
+
+* the S0 ingress register (384 flops) loads on every accepted descriptor, which is every
+  cycle in the workload, and its enable waits for ``desc_tvalid``;
+* the decision output register (77 flops) loads in every cycle in which the output is free,
+  which is every cycle while ``dec_tready`` is high, and its enable waits for ``dec_tready``;
+* the APB ``DATA0`` to ``DATA3`` and response registers run on ``pclk``, which toggles at a
+  tenth of the core clock's rate;
+* single bits and short counters, such as the queue and hazard flags, the ring pointers,
+  the sweep counter and the active map bit. The shadow map is held in its SRAM, whose chip
+  enable already idles it.
+
+Every gate's test enable is the port ``scan_en``. In shift every gate is therefore open and
+every flop shifts on each edge of its clock. In functional mode ``scan_en`` is low and the
+gates follow their enables.
+
+A register with a synchronous reset (hazard entry state, cookie keys, event counters and the
+APB counter registers) has its reset in the enable of its gate, so the gate is open while the
+reset is asserted and the register resets as before. ``core_rst_n`` and ``apb_rst_n`` assert
+without a clock, and the latch takes the change only while the clock is low, so an assertion
+in mid-cycle cannot shorten a clock pulse.
+
+A gate drives the clock of its registers, so it sits above them in the clock tree and sees
+the clock edge earlier by the insertion delay below it. Its enable therefore has less of the
+cycle than a register's data input would. Every enable in the table is decoded from
+registers in a few levels of logic. Where the exact enable would wait for the S6 decision
+(whose park closes the one-cycle hazard loop) or for ``dec_tready``, a wider enable is used
+whose extra loads are never read: the write queue slot takes the S6 word for every TCP
+descriptor, the hazard tags are loaded into the lowest free entry in every cycle, and a
+hazard entry's state is clocked in every cycle while it is held. The wider enables change
+nothing that is seen at the ports, in any cycle.
 
 Scan
 ----

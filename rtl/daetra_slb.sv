@@ -33,8 +33,8 @@ module daetra_slb
   output logic         apb_pready,
   output logic         apb_pslverr,
   output logic [31:0]  apb_prdata,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic         scan_en,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [15:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
   output logic [15:0]  scan_out
@@ -84,6 +84,7 @@ module daetra_slb
   logic                  s2_fin;
   logic                  s2_rst;
   logic                  s2_tcp;
+  logic [7:0]            s2_read_onehot;
   logic [31:0]           s5_cookie;
   logic                  s5_cookie_ok;
   logic [7:0]            s4_engine;
@@ -190,7 +191,8 @@ module daetra_slb
     .ev_steer        (ev_steer),
     .ev_drop         (ev_drop),
     .ev_install      (ev_install),
-    .ev_park         (ev_park)
+    .ev_park         (ev_park),
+    .scan_en         (scan_en)
   );
 
   slb_ingress u_ingress (
@@ -222,7 +224,8 @@ module daetra_slb
     .s2_ack       (s2_ack),
     .s2_fin       (s2_fin),
     .s2_rst       (s2_rst),
-    .s2_tcp       (s2_tcp)
+    .s2_tcp       (s2_tcp),
+    .s2_read_onehot(s2_read_onehot)
   );
 
   slb_cookie u_cookie (
@@ -238,7 +241,8 @@ module daetra_slb
     .s5_cookie       (s5_cookie),
     .s5_cookie_ok    (s5_cookie_ok),
     .slot            (slot),
-    .key_armed       (key_armed)
+    .key_armed       (key_armed),
+    .scan_en         (scan_en)
   );
 
   slb_map u_map (
@@ -258,7 +262,7 @@ module daetra_slb
     .clk           (clk),
     .core_rst_n    (core_rst_n),
     .s2_valid      (s2_valid),
-    .s2_tcp        (s2_tcp),
+    .s2_read_onehot(s2_read_onehot),
     .s2_bank       (s2_bank),
     .s2_bucket     (s2_bucket),
     .bank_write    (bank_write),
@@ -274,8 +278,7 @@ module daetra_slb
   slb_install u_install (
     .clk           (clk),
     .core_rst_n    (core_rst_n),
-    .s2_valid      (s2_valid & s2_tcp),
-    .s2_bank       (s2_bank),
+    .s2_read_onehot(s2_read_onehot),
     .s4_bank       (s4_bank),
     .s4_bucket     (s4_bucket),
     .s5_valid      (s5_valid),
@@ -292,7 +295,8 @@ module daetra_slb
     .channel_word  (channel_word),
     .drained       (drained),
     .credit_ok     (queue_credit_ok),
-    .starved       (queue_starved)
+    .starved       (queue_starved),
+    .scan_en       (scan_en)
   );
 
   slb_compare u_compare (
@@ -341,7 +345,8 @@ module daetra_slb
     .match        (hazard_match),
     .match_entry  (hazard_entry),
     .head_written (head_written),
-    .credit_ok    (hazard_credit_ok)
+    .credit_ok    (hazard_credit_ok),
+    .scan_en      (scan_en)
   );
 
   slb_decision #(
@@ -413,7 +418,8 @@ module daetra_slb
     .ev_steer        (ev_steer),
     .ev_drop         (ev_drop),
     .ev_install      (ev_install),
-    .ev_park         (ev_park)
+    .ev_park         (ev_park),
+    .scan_en         (scan_en)
   );
 
   slb_park #(
@@ -438,7 +444,8 @@ module daetra_slb
     .release_flags (release_flags),
     .release_index (release_index),
     .credit_ok     (park_credit_ok),
-    .starved       (release_starved)
+    .starved       (release_starved),
+    .scan_en       (scan_en)
   );
 
   slb_passthrough u_passthrough (

@@ -49,7 +49,10 @@ module slb_control
   input  logic         ev_steer,
   input  logic         ev_drop,
   input  logic         ev_install,
-  input  logic         ev_park
+  input  logic         ev_park,
+
+  // clock gates in shift
+  input  logic         scan_en
 );
 
   // resets
@@ -126,11 +129,19 @@ module slb_control
   logic [11:0]               time_hold;
   logic                      ready_hold;
   logic [COUNTERS-1:0][31:0] count_hold;
+  // each counter is driven on its own gated clock
+  // verilator lint_off MULTIDRIVEN
   logic [COUNTERS-1:0][31:0] counter;
+  // verilator lint_on MULTIDRIVEN
   logic [COUNTERS-1:0]       event_pulse;
   logic                      cmd_epoch_advance;
   logic                      cmd_snapshot;
   logic                      cmd_control;
+  logic                      command_clk;
+  logic                      snapshot_clk;
+  logic                      status_clk;
+  logic                      count_value_enable;
+  logic                      count_value_clk;
 
   // apb access decode
   logic        access;
@@ -333,16 +344,29 @@ module slb_control
     end
   end
 
-  // read registers taken from the held bank
+  // read registers taken from the held bank; the counters on a gate that is open in reset
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
       time_value <= '0;
-      count_value <= '0;
     end else if (complete & apb_cross_rst_n) begin
       time_value <= time_hold;
-      if (request_opcode == OP_SNAPSHOT) begin
-        count_value <= count_hold;
-      end
+    end
+  end
+
+  assign count_value_enable = ~apb_rst_n | (complete & apb_cross_rst_n & (request_opcode == OP_SNAPSHOT));
+
+  slb_clock_gate u_count_value_gate (
+    .clk        (pclk),
+    .enable     (count_value_enable),
+    .test_enable(scan_en),
+    .gated_clk  (count_value_clk)
+  );
+
+  always_ff @(posedge count_value_clk) begin
+    if (!apb_rst_n) begin
+      count_value <= '0;
+    end else begin
+      count_value <= count_hold;
     end
   end
 
@@ -375,15 +399,20 @@ module slb_control
   end
 
   // command data is held by the apb side until the acknowledgment, so it is taken on the request
-  always_ff @(posedge clk) begin
-    if (new_request) begin
-      command_opcode <= request_opcode;
-      cmd_map_address <= request_address;
-      cmd_key_select <= request_select;
-      cmd_data <= data;
-      command_enable <= control_enable;
-      command_timeout <= control_timeout;
-    end
+  slb_clock_gate u_command_gate (
+    .clk        (clk),
+    .enable     (new_request),
+    .test_enable(scan_en),
+    .gated_clk  (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    command_opcode <= request_opcode;
+    cmd_map_address <= request_address;
+    cmd_key_select <= request_select;
+    cmd_data <= data;
+    command_enable <= control_enable;
+    command_timeout <= control_timeout;
   end
 
   assign cmd_map_write = command_valid & (command_opcode == OP_MAP_WRITE);
@@ -415,25 +444,51 @@ module slb_control
   // event counters
   assign event_pulse = {ev_park, ev_install, ev_drop, ev_steer, ev_synack, ev_forward, ev_decision, ev_accept};
 
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      counter <= '0;
-    end else begin
-      for (int k = 0; k < COUNTERS; k++) begin
-        counter[k] <= counter[k] + {31'd0, event_pulse[k]};
+  // one gate a counter, open on its event and in reset
+  for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
+    logic counter_enable;
+    logic counter_clk;
+
+    assign counter_enable = ~core_rst_n | event_pulse[k];
+
+    slb_clock_gate u_counter_gate (
+      .clk        (clk),
+      .enable     (counter_enable),
+      .test_enable(scan_en),
+      .gated_clk  (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
+      if (!core_rst_n) begin
+        counter[k] <= '0;
+      end else begin
+        counter[k] <= counter[k] + 32'd1;
       end
     end
   end
 
   // held bank returned with the acknowledgment
-  always_ff @(posedge clk) begin
-    if (cmd_snapshot) begin
-      count_hold <= counter;
-    end
-    if (executed) begin
-      time_hold <= {key_armed, map_active, epoch, slot};
-      ready_hold <= core_ready;
-    end
+  slb_clock_gate u_snapshot_gate (
+    .clk        (clk),
+    .enable     (cmd_snapshot),
+    .test_enable(scan_en),
+    .gated_clk  (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    count_hold <= counter;
+  end
+
+  slb_clock_gate u_status_gate (
+    .clk        (clk),
+    .enable     (executed),
+    .test_enable(scan_en),
+    .gated_clk  (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    time_hold <= {key_armed, map_active, epoch, slot};
+    ready_hold <= core_ready;
   end
 
 endmodule

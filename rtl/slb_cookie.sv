@@ -16,11 +16,16 @@ module slb_cookie
   output logic [31:0]           s5_cookie,
   output logic                  s5_cookie_ok,
   output logic [4:0]            slot,
-  output logic                  key_armed
+  output logic                  key_armed,
+  input  logic                  scan_en
 );
 
+  // each key is driven on its own gated clock
+  // verilator lint_off MULTIDRIVEN
   logic [1:0][127:0] key;
+  // verilator lint_on MULTIDRIVEN
   logic [127:0]      staged_key;
+  logic              staged_clk;
   logic [4:0]        next_slot;
 
   // descriptor fields
@@ -84,30 +89,57 @@ module slb_cookie
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      key <= '0;
       slot <= '0;
       key_armed <= 1'b0;
     end else begin
-      if (cmd_key_load) begin
-        key[cmd_key_select] <= cmd_data;
-      end
       if (cmd_key_stage) begin
         key_armed <= 1'b1;
       end
       if (cmd_slot_advance) begin
         slot <= next_slot;
         if (key_armed) begin
-          key[next_slot[0]] <= staged_key;
           key_armed <= 1'b0;
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cmd_key_stage) begin
-      staged_key <= cmd_data;
+  // one gate a key, open in reset
+  for (genvar k = 0; k < 2; k++) begin : g_key
+    logic advance;
+    logic key_enable;
+    logic key_clk;
+
+    assign advance = cmd_slot_advance & key_armed & (next_slot[0] == 1'(k));
+    assign key_enable = ~core_rst_n | (cmd_key_load & (cmd_key_select == 1'(k))) | advance;
+
+    slb_clock_gate u_key_gate (
+      .clk        (clk),
+      .enable     (key_enable),
+      .test_enable(scan_en),
+      .gated_clk  (key_clk)
+    );
+
+    always_ff @(posedge key_clk) begin
+      if (!core_rst_n) begin
+        key[k] <= '0;
+      end else if (advance) begin
+        key[k] <= staged_key;
+      end else begin
+        key[k] <= cmd_data;
+      end
     end
+  end
+
+  slb_clock_gate u_staged_gate (
+    .clk        (clk),
+    .enable     (cmd_key_stage),
+    .test_enable(scan_en),
+    .gated_clk  (staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
+    staged_key <= cmd_data;
   end
 
   // s1 message, secret and window

@@ -70,7 +70,8 @@ module slb_decision
   output logic                  ev_steer,
   output logic                  ev_drop,
   output logic                  ev_install,
-  output logic                  ev_park
+  output logic                  ev_park,
+  input  logic                  scan_en
 );
 
   localparam int FIFO_DEPTH = 16;
@@ -130,7 +131,12 @@ module slb_decision
   decision_t        release_decision;
   logic             incoming_valid;
   decision_t        incoming;
+  // each entry is driven on its own gated clock
+  // verilator lint_off MULTIDRIVEN
   decision_t        fifo [FIFO_DEPTH];
+  // verilator lint_on MULTIDRIVEN
+  logic [FIFO_DEPTH-1:0] entry_enable;
+  logic [FIFO_DEPTH-1:0] entry_clk;
   logic [3:0]       fifo_read;
   logic [3:0]       fifo_write;
   logic [4:0]       fifo_count;
@@ -312,10 +318,23 @@ module slb_decision
 
   // the slot at the write pointer is written whenever a decision arrives, so that its enable does not
   // wait for dec_tready; it only counts as held when the pointer moves
-  always_ff @(posedge clk) begin
-    if (incoming_valid) begin
-      fifo[fifo_write] <= incoming;
+  for (genvar k = 0; k < FIFO_DEPTH; k++) begin : g_entry
+    assign entry_enable[k] = incoming_valid & (fifo_write == 4'(k));
+
+    slb_clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     (entry_enable[k]),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk[k])
+    );
+
+    always_ff @(posedge entry_clk[k]) begin
+      fifo[k] <= incoming;
     end
+  end
+
+  // the output register stays on the free-running clock, since its load waits for dec_tready
+  always_ff @(posedge clk) begin
     if (out_free) begin
       out_decision <= fifo_empty ? incoming : fifo[fifo_read];
     end

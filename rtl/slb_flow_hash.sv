@@ -16,7 +16,8 @@ module slb_flow_hash
   output logic                  s2_ack,
   output logic                  s2_fin,
   output logic                  s2_rst,
-  output logic                  s2_tcp
+  output logic                  s2_tcp,
+  output logic [7:0]            s2_read_onehot
 );
 
   // the tuple is cut into four groups of 74 bits, and s1 holds the parity of each group for every
@@ -69,11 +70,15 @@ module slb_flow_hash
     end
   end
 
+  // the bank that s3 reads is decoded here, so that the banks' enables and the write queue's channel
+  // selects start from a register
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       s2_valid <= 1'b0;
+      s2_read_onehot <= '0;
     end else begin
       s2_valid <= s1_valid;
+      s2_read_onehot <= {8{s1_valid & s1_tcp}} & (8'(1) << hash[HASH_BANK_LSB +: 3]);
     end
   end
 

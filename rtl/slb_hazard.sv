@@ -14,17 +14,23 @@ module slb_hazard #(
   output logic                  match,
   output logic [ENTRY_BITS-1:0] match_entry,
   output logic                  head_written,
-  output logic                  credit_ok
+  output logic                  credit_ok,
+  input  logic                  scan_en
 );
 
   logic [31:0]                        s3_tag;
   logic [31:0]                        s4_tag;
   logic [31:0]                        s5_tag;
+  // each entry's element is driven on its own gated clocks
+  // verilator lint_off MULTIDRIVEN
   logic [PARK_DEPTH-1:0]              held;
   logic [PARK_DEPTH-1:0]              written;
   logic [PARK_DEPTH-1:0][31:0]        tag;
   logic [PARK_DEPTH-1:0][3:0]         slot;
   logic [PARK_DEPTH-1:0][6:0]         parked;
+  // verilator lint_on MULTIDRIVEN
+  logic [PARK_DEPTH-1:0]              state_clk;
+  logic [PARK_DEPTH-1:0]              tag_clk;
   logic [PARK_DEPTH-1:0]              s5_match;
   logic                               s5_eq_prev;
   logic                               newest_valid;
@@ -127,7 +133,22 @@ module slb_hazard #(
   for (genvar i = 0; i < PARK_DEPTH; i++) begin : g_entry
     assign free[i] = held[i] & written[i] & (parked[i] == 7'd0) & ~park_onehot[i];
 
-    always_ff @(posedge clk) begin
+    // the state of an entry changes only while it is held or as it is allocated. The park and
+    // allocation of the s6 decision arrive late, so the gate opens for every held entry and the
+    // free candidate instead. Entry 0 is one or the other in every cycle, so its state runs on the
+    // free clock.
+    if (i == 0) begin : g_free_clock
+      assign state_clk[i] = clk;
+    end else begin : g_state_gate
+      slb_clock_gate u_state_gate (
+        .clk        (clk),
+        .enable     (~core_rst_n | held[i] | alloc_candidate[i]),
+        .test_enable(scan_en),
+        .gated_clk  (state_clk[i])
+      );
+    end
+
+    always_ff @(posedge state_clk[i]) begin
       if (!core_rst_n) begin
         held[i] <= 1'b0;
         written[i] <= 1'b0;
@@ -152,11 +173,16 @@ module slb_hazard #(
 
     // the free candidate takes the tag and slot in every cycle, so that their enables do not wait for
     // the s6 decision; an entry that is not allocated stays free
-    always_ff @(posedge clk) begin
-      if (alloc_candidate[i]) begin
-        tag[i] <= s5_tag;
-        slot[i] <= write_slot;
-      end
+    slb_clock_gate u_tag_gate (
+      .clk        (clk),
+      .enable     (alloc_candidate[i]),
+      .test_enable(scan_en),
+      .gated_clk  (tag_clk[i])
+    );
+
+    always_ff @(posedge tag_clk[i]) begin
+      tag[i] <= s5_tag;
+      slot[i] <= write_slot;
     end
 
     a_no_free_with_records : assert property (@(posedge clk) disable iff (!core_rst_n)

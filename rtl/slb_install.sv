@@ -1,8 +1,7 @@
 module slb_install (
   input  logic              clk,
   input  logic              core_rst_n,
-  input  logic              s2_valid,
-  input  logic [2:0]        s2_bank,
+  input  logic [7:0]        s2_read_onehot,
   input  logic [2:0]        s4_bank,
   input  logic [7:0]        s4_bucket,
   input  logic              s5_valid,
@@ -19,20 +18,23 @@ module slb_install (
   output logic [4:0][255:0] channel_word,
   output logic [15:0]       drained,
   output logic              credit_ok,
-  output logic              starved
+  output logic              starved,
+  input  logic              scan_en
 );
 
   localparam int SLOTS = 16;
 
   logic [SLOTS-1:0]              valid;
   logic [SLOTS-1:0]              kept;
+  // each slot's element is driven on its own gated clock
+  // verilator lint_off MULTIDRIVEN
   logic [SLOTS-1:0][2:0]         bank;
   logic [SLOTS-1:0][7:0]         bank_onehot;
   logic [SLOTS-1:0][7:0]         bucket;
   logic [SLOTS-1:0][255:0]       word;
+  // verilator lint_on MULTIDRIVEN
   logic [SLOTS-1:0][3:0]         wait_cycles;
   logic [SLOTS-1:0][SLOTS-1:0]   older;
-  logic [7:0]                    read_onehot;
   logic [SLOTS-1:0]              eligible;
   logic [4:0][SLOTS-1:0]         channel_select;
   logic [SLOTS-1:0]              same_bucket;
@@ -43,6 +45,11 @@ module slb_install (
   logic [SLOTS-1:0]              replace;
   logic [SLOTS-1:0]              candidate;
   logic                          capture;
+  logic                          new_slot;
+  logic [SLOTS-1:0]              word_enable;
+  logic [SLOTS-1:0]              word_clk;
+  logic [SLOTS-1:0]              age_enable;
+  logic [SLOTS-1:0]              age_clk;
   logic [SLOTS-1:0]              forward_match;
   logic [4:0]                    occupied_count;
 
@@ -59,13 +66,8 @@ module slb_install (
   endfunction
 
   // drain selection
-  always_comb begin
-    read_onehot = '0;
-    read_onehot[s2_bank] = s2_valid;
-  end
-
   for (genvar i = 0; i < SLOTS; i++) begin : g_eligible
-    assign eligible[i] = valid[i] & ~kept[i] & ~|(bank_onehot[i] & read_onehot);
+    assign eligible[i] = valid[i] & ~kept[i] & ~|(bank_onehot[i] & s2_read_onehot);
   end
 
   for (genvar c = 0; c < 5; c++) begin : g_channel
@@ -165,6 +167,7 @@ module slb_install (
   // word of its bucket, or lands in a free slot
   assign candidate = same_any ? same_bucket : free_onehot;
   assign capture = s5_valid & s5_tcp;
+  assign new_slot = capture & ~same_any;
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
     always_ff @(posedge clk) begin
@@ -193,25 +196,39 @@ module slb_install (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (candidate[i] && capture) begin
-        word[i] <= write_word;
-      end
-      if (free_onehot[i]) begin
-        bank[i] <= s5_bank;
-        bank_onehot[i] <= 8'(1) << s5_bank;
-        bucket[i] <= s5_bucket;
-      end
+    // word, bank and bucket of a slot on one gate. A replacement loads the bank and bucket that
+    // the slot already holds, and a free slot's are read only once the slot is loaded
+    assign word_enable[i] = candidate[i] & capture;
+
+    slb_clock_gate u_word_gate (
+      .clk        (clk),
+      .enable     (word_enable[i]),
+      .test_enable(scan_en),
+      .gated_clk  (word_clk[i])
+    );
+
+    always_ff @(posedge word_clk[i]) begin
+      word[i] <= write_word;
+      bank[i] <= s5_bank;
+      bank_onehot[i] <= 8'(1) << s5_bank;
+      bucket[i] <= s5_bucket;
     end
 
-    // age order: the free candidate is younger than every slot held when it is loaded
+    // age order: the free candidate is younger than every slot held when it is loaded. A row is
+    // read only while its slot is held, so it changes only in cycles that can load a free slot:
+    // cleared in its own slot's, and set where a held slot sees another slot loaded
+    assign age_enable[i] = new_slot & (free_onehot[i] | valid[i]);
+
+    slb_clock_gate u_age_gate (
+      .clk        (clk),
+      .enable     (age_enable[i]),
+      .test_enable(scan_en),
+      .gated_clk  (age_clk[i])
+    );
+
     for (genvar j = 0; j < SLOTS; j++) begin : g_age
-      always_ff @(posedge clk) begin
-        if (free_onehot[i]) begin
-          older[i][j] <= 1'b0;
-        end else if (free_onehot[j]) begin
-          older[i][j] <= valid[i];
-        end
+      always_ff @(posedge age_clk[i]) begin
+        older[i][j] <= ~free_onehot[i] & (older[i][j] | free_onehot[j]);
       end
     end
 

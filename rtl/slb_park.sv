@@ -21,7 +21,8 @@ module slb_park #(
   output logic [4:0]            release_flags,
   output logic [12:0]           release_index,
   output logic                  credit_ok,
-  output logic                  starved
+  output logic                  starved,
+  input  logic                  scan_en
 );
 
   localparam int RECORDS = 64;
@@ -32,9 +33,21 @@ module slb_park #(
   logic [6:0]                         head;
   logic [6:0]                         read_pointer;
   logic [6:0]                         occupancy;
+  // each record's element is driven on its own gated clock
+  // verilator lint_off MULTIDRIVEN
   logic [RECORDS-1:0][12:0]           side_index;
   logic [RECORDS-1:0][ENTRY_BITS-1:0] side_entry;
   logic [RECORDS-1:0][2:0]            side_flags;
+  logic [AHEAD-1:0][27:0]             ahead_record;
+  logic [AHEAD-1:0][12:0]             ahead_index;
+  logic [AHEAD-1:0][2:0]              ahead_flags;
+  logic [AHEAD-1:0][5:0]              ahead_position;
+  // verilator lint_on MULTIDRIVEN
+  logic [RECORDS-1:0]                 side_enable;
+  logic [RECORDS-1:0]                 side_clk;
+  logic                               ahead_load;
+  logic [AHEAD-1:0]                   ahead_enable;
+  logic [AHEAD-1:0]                   ahead_clk;
   logic                               store_ce;
   logic                               store_we;
   logic [5:0]                         store_addr;
@@ -48,10 +61,6 @@ module slb_park #(
   logic [2:0]                         ahead_count;
   logic [1:0]                         ahead_head;
   logic [1:0]                         ahead_tail;
-  logic [AHEAD-1:0][27:0]             ahead_record;
-  logic [AHEAD-1:0][12:0]             ahead_index;
-  logic [AHEAD-1:0][2:0]              ahead_flags;
-  logic [AHEAD-1:0][5:0]              ahead_position;
   logic                               releasable;
   logic                               waiting;
   logic [4:0]                         release_wait;
@@ -75,27 +84,49 @@ module slb_park #(
     .rdata(store_rdata)
   );
 
-  // side registers by ring position
-  always_ff @(posedge clk) begin
-    if (park_valid) begin
-      side_index[tail[5:0]] <= park_index;
-      side_entry[tail[5:0]] <= park_entry;
-      side_flags[tail[5:0]] <= park_flags[4:2];
+  // side registers by ring position, one gate a record
+  for (genvar k = 0; k < RECORDS; k++) begin : g_side
+    assign side_enable[k] = park_valid & (tail[5:0] == 6'(k));
+
+    slb_clock_gate u_side_gate (
+      .clk        (clk),
+      .enable     (side_enable[k]),
+      .test_enable(scan_en),
+      .gated_clk  (side_clk[k])
+    );
+
+    always_ff @(posedge side_clk[k]) begin
+      side_index[k] <= park_index;
+      side_entry[k] <= park_entry;
+      side_flags[k] <= park_flags[4:2];
     end
   end
 
-  // read-ahead records
-  always_ff @(posedge clk) begin
-    if (in_flight) begin
-      ahead_record[ahead_tail] <= store_rdata;
-      ahead_index[ahead_tail] <= side_index[in_flight_position];
-      ahead_flags[ahead_tail] <= side_flags[in_flight_position];
-      ahead_position[ahead_tail] <= in_flight_position;
-    end else if (bypass) begin
-      ahead_record[ahead_tail] <= store_wdata;
-      ahead_index[ahead_tail] <= park_index;
-      ahead_flags[ahead_tail] <= park_flags[4:2];
-      ahead_position[ahead_tail] <= tail[5:0];
+  // read-ahead records, one gate a record
+  assign ahead_load = in_flight | bypass;
+
+  for (genvar k = 0; k < AHEAD; k++) begin : g_ahead
+    assign ahead_enable[k] = ahead_load & (ahead_tail == 2'(k));
+
+    slb_clock_gate u_ahead_gate (
+      .clk        (clk),
+      .enable     (ahead_enable[k]),
+      .test_enable(scan_en),
+      .gated_clk  (ahead_clk[k])
+    );
+
+    always_ff @(posedge ahead_clk[k]) begin
+      if (in_flight) begin
+        ahead_record[k] <= store_rdata;
+        ahead_index[k] <= side_index[in_flight_position];
+        ahead_flags[k] <= side_flags[in_flight_position];
+        ahead_position[k] <= in_flight_position;
+      end else begin
+        ahead_record[k] <= store_wdata;
+        ahead_index[k] <= park_index;
+        ahead_flags[k] <= park_flags[4:2];
+        ahead_position[k] <= tail[5:0];
+      end
     end
   end
 

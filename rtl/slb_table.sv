@@ -2,7 +2,7 @@ module slb_table (
   input  logic            clk,
   input  logic            core_rst_n,
   input  logic            s2_valid,
-  input  logic            s2_tcp,
+  input  logic [7:0]      s2_read_onehot,
   input  logic [2:0]      s2_bank,
   input  logic [7:0]      s2_bucket,
   input  logic [7:0]      bank_write,
@@ -48,7 +48,7 @@ module slb_table (
     logic [7:0]   addr;
     logic [255:0] wdata;
 
-    assign bank_read[k] = s2_valid & s2_tcp & (s2_bank == 3'(k));
+    assign bank_read[k] = s2_read_onehot[k];
     assign ce = bank_read[k] | bank_write[k] | sweeping;
     assign we = bank_write[k] | sweeping;
     assign addr = sweeping ? sweep_bucket : (bank_read[k] ? s2_bucket : channel_bucket[CHANNEL]);

@@ -160,7 +160,7 @@ def main():
     setup = commands.add_parser("prepare", help="write the testbench and the file list")
     setup.add_argument("--design", default="design.json")
     setup.add_argument("--rtl-root", default=".", help="folder that the design's file names are taken from")
-    setup.add_argument("--models", nargs="*", default=[], help="SRAM models")
+    setup.add_argument("--models", nargs="*", default=[], help="SRAM and clock gate models")
     setup.add_argument("--out", required=True)
     judge = commands.add_parser("check", help="read the simulation's log")
     judge.add_argument("--log", required=True)
