@@ -17,6 +17,8 @@ DIE_MARGIN = 2.16
 HALO = 1.08
 TAP_DISTANCE = 25.0
 PARK_DROP = 18.9
+CORE_WIDTH = 412.236
+CORE_HEIGHT = 187.920
 
 # scan flops replace these after the floorplan, so the core is sized for the scan twins
 SCAN_TWINS = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
@@ -126,18 +128,12 @@ def main():
 
     macro_area = sum(sizes[master][0] * sizes[master][1] for _, master in macros)
     park_width, park_height = sizes[park[1]]
-    tap_width, tap_height = sizes.get("TAPCELL_ASAP7_75t_L", (0.108, ROW_HEIGHT))
 
-    # channel width from utilization and aspect
+    # The outline was frozen at RTL freeze, where the netlist's cells at 48% utilization and 2.2:1
+    # gave this core. Logic removed later leaves the outline as it is, and the channels take what the
+    # macro row leaves of its width.
     row_macros = sum(sizes[row[role][1]][0] for role in order) + (len(order) // 2 - 1) * PAIR_GAP
-    area = (cell_area + macro_area) / UTILIZATION
-    for _ in range(4):
-        width = math.sqrt(area * ASPECT)
-        rows = width / ASPECT / ROW_HEIGHT
-        taps = rows * (width / (2 * TAP_DISTANCE) + 2)
-        area = (cell_area + macro_area + taps * tap_width * tap_height) / UTILIZATION
-    width = math.sqrt(area * ASPECT)
-    channel = max(MIN_CHANNEL, snap_down((width - row_macros) / (len(order) // 2), 2 * SITE_WIDTH))
+    channel = max(MIN_CHANNEL, snap_down((CORE_WIDTH - row_macros) / (len(order) // 2), 2 * SITE_WIDTH))
 
     # the west macro of each pair is mirrored, so that both have their pins on the channel between them
     places = []
@@ -157,13 +153,9 @@ def main():
     core_width = snap_up(row_width, SITE_WIDTH)
     row_height = max(place["height"] for place in places)
 
-    # core height with tap area
-    height = (cell_area + macro_area) / (UTILIZATION * core_width)
-    for _ in range(3):
-        rows = height / ROW_HEIGHT
-        taps = rows * (core_width / (2 * TAP_DISTANCE) + 2)
-        height = (cell_area + macro_area + taps * tap_width * tap_height) / (UTILIZATION * core_width)
-    core_height = snap_up(height, 2 * ROW_HEIGHT)
+    core_height = CORE_HEIGHT
+    if abs(core_width - CORE_WIDTH) > SITE_WIDTH / 2:
+        sys.exit(f"floorplan: macro row and channels give a core {core_width:.3f} um wide, not the frozen {CORE_WIDTH:.3f}")
     if core_height < row_height + 2 * 20.0:
         sys.exit(f"floorplan: core height {core_height:.2f} leaves no bands around the macro row")
 
