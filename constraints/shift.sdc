@@ -28,6 +28,11 @@ foreach memory {fakeram7_256x256 fakeram_256x128 fakeram7_64x28} {
   set_timing_derate -late 1.10 -cell_check [get_lib_cells */$memory]
 }
 
+# clock gates
+# A gate's enable is checked at the gate's clock pin, which lies higher in the tree than the pins of its
+# registers, so these checks form a path group of their own, reported and repaired apart.
+group_path -name clock_gating -to [get_pins -hierarchical */ENA]
+
 source /opt/signoff/sdc.tcl
 set scan_arrival [at_mean_arrival scan_clk]
 set scan_apb_arrival [at_mean_arrival scan_pclk]
