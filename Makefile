@@ -12,10 +12,11 @@ PLACED_DEF := $(FLOW_BUILD)/place/placed.def
 CTS_DB := $(FLOW_BUILD)/cts/cts.odb
 ROUTED_DB := $(FLOW_BUILD)/route/routed.odb
 ROUTE_ECO_DB := $(FLOW_BUILD)/route_eco/eco.odb
+RECOVERY_DB := $(FLOW_BUILD)/vt_recovery/recovered.odb
 FINAL_GDS := $(FLOW_BUILD)/final/$(TOP).gds
 SIGNOFF_CONFIG ?= signoff/daetra_slb.toml
 
-.PHONY: synth floorplan place cts route route-eco final equivalence early check-floorplan check-floorplan-bad ci-flow
+.PHONY: synth floorplan place cts route route-eco vt-recovery final equivalence early check-floorplan check-floorplan-bad ci-flow
 
 # content stamps: a stage's stamp holds a hash of its scripts, its settings and the stamp of the
 # stage before, and is written again only when that hash changes, so that a stage runs again when
@@ -47,7 +48,11 @@ $(STAMPS)/route_eco: $(STAMPS)/route FORCE
 	$(call stamp,$< eco/eco.tcl tools/eco_hook.tcl,$(ROUTE_ECO_LAYOUT) $(ECO_ROUNDS) $(ECO_TOUCH_PERCENT) \
 	  $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 
-$(STAMPS)/final: $(STAMPS)/route_eco FORCE
+$(STAMPS)/vt_recovery: $(STAMPS)/route_eco FORCE
+	$(call stamp,$< flow/vt_recovery.tcl $(ECO_SDC),$(RECOVERY_SETUP_MARGIN) $(RECOVERY_HOLD_MARGIN) \
+	  $(RECOVERY_SLEW_LIMIT) $(RECOVERY_BATCHES) $(RECOVERY_TYPICAL_LIBS))
+
+$(STAMPS)/final: $(STAMPS)/vt_recovery FORCE
 	$(call stamp,$< flow/final.tcl flow/gds.py,$(CELL_GDS))
 
 $(STAMPS)/eco: $(STAMPS)/final FORCE
@@ -128,12 +133,31 @@ $(ROUTE_ECO_DB): $(STAMPS)/route_eco | $(ROUTED_DB)
 	  > $(@D)/eco.log 2>&1 || { tail -n 30 $(@D)/eco.log; exit 1; }
 	cat $(@D)/rounds.csv
 
+# cells with slack move to a higher threshold on the routed layout, judged under the B-step
+# constraints, which are tighter than the A-step's on every path; leakage at TT before and after
+vt-recovery: $(RECOVERY_DB)
+
+$(RECOVERY_DB): $(STAMPS)/vt_recovery | $(ROUTE_ECO_DB) $(FAST_MEMORY_LIBS)
+	rm -rf $(@D) && mkdir -p $(@D)
+	@echo "threshold recovery on the routed layout, log in $(@D)/recovery.log"
+	@FLOW_STAGE=vt_recovery FLOW_ROUTED=$(ROUTE_ECO_DB) FLOW_OUT=$(@D) FLOW_FAST_LIBS="$(FAST_LIBS)" \
+	  RECOVERY_SETUP_MARGIN=$(RECOVERY_SETUP_MARGIN) RECOVERY_HOLD_MARGIN=$(RECOVERY_HOLD_MARGIN) \
+	  RECOVERY_SLEW_LIMIT=$(RECOVERY_SLEW_LIMIT) RECOVERY_BATCHES="$(RECOVERY_BATCHES)" $(ECO_FINAL_LAYOUT) \
+	  flow/vt_recovery.tcl > $(@D)/recovery.log 2>&1 || { tail -n 30 $(@D)/recovery.log; exit 1; }
+	@$(foreach step,before after,echo "leakage $(step) recovery, log in $(@D)/leakage_$(step).log"; \
+	  FLOW_STAGE=leakage RECOVERY_DB=$(if $(filter before,$(step)),$(ROUTE_ECO_DB),$@) RECOVERY_SPEF=$(@D)/recovery.spef \
+	  RECOVERY_TYPICAL_LIBS="$(RECOVERY_TYPICAL_LIBS)" $(LAYOUT) flow/vt_recovery.tcl > $(@D)/leakage_$(step).log 2>&1 \
+	  || { tail -n 30 $(@D)/leakage_$(step).log; exit 1; };)
+	cat $(@D)/recovery.csv
+	grep -hE '^(before|after) recovery|^recovery: ' $(@D)/recovery.log
+	grep -h '^leakage: ' $(@D)/leakage_before.log $(@D)/leakage_after.log
+
 final: $(FINAL_GDS) doc/layout.png
 
-$(FINAL_GDS): $(STAMPS)/final | $(ROUTE_ECO_DB)
+$(FINAL_GDS): $(STAMPS)/final | $(RECOVERY_DB)
 	rm -rf $(@D) && mkdir -p $(@D)
 	@echo "final database, netlist, parasitics and timing, log in $(@D)/final.log"
-	@FLOW_STAGE=final FLOW_ROUTED=$(ROUTE_ECO_DB) FLOW_OUT=$(@D) FLOW_FAST_LIBS="$(FAST_LIBS)" $(LAYOUT) flow/final.tcl \
+	@FLOW_STAGE=final FLOW_ROUTED=$(RECOVERY_DB) FLOW_OUT=$(@D) FLOW_FAST_LIBS="$(FAST_LIBS)" $(LAYOUT) flow/final.tcl \
 	  > $(@D)/final.log 2>&1 || { tail -n 30 $(@D)/final.log; exit 1; }
 	grep -E '^(corner|worst slack|tns)|\((MET|VIOLATED)\)' $(@D)/final.log
 	@echo "GDS merge, log in $(@D)/gds.log"
@@ -184,37 +208,53 @@ $(ECO_GDS): $(STAMPS)/eco_final | $(ECO_DB)
 	mv $@.part $@
 	tail -n 1 $(@D)/gds.log
 
-# hand-off views of the final layout: netlist, parasitics, GDS, constraints by mode, the abstract
-# and a timing model for each corner. The models are written from the functional constraints
-# without their driving cells, which would otherwise be counted into every arc of the model.
-# make views-b writes the B-step's from its layout and constraints.
+# hand-off views of the final layout: netlist, parasitics, GDS, the abstract, and for each corner
+# a timing model and the constraints of both modes. The constraints are written from the project's
+# with the register that the port budgets count from named, since that is looked up in the layout
+# by a helper which the views must not need. The models are written from the functional
+# constraints without their driving cells, which would otherwise be counted into every arc of the
+# model. make views-b writes the B-step's from its layout and constraints.
 VIEWS ?= $(FLOW_BUILD)/views
 VIEW_FINAL ?= $(FLOW_BUILD)/final/$(TOP)
 VIEW_FUNC_SDC ?= $(FUNC_SDC)
 VIEW_CORNERS := slow typical fast
-VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_logic.v
+VIEW_SDCS = $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).sdc))
+VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_model_$(corner).sdc) \
+  $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_logic.v $(VIEW_SDCS)
 
 .PHONY: views views-b
 views: $(VIEW_FILES)
 	cp $(VIEW_FINAL).v $(VIEW_FINAL).spef $(VIEW_FINAL).gds $(VIEWS)/
-	cp $(VIEW_FUNC_SDC) $(VIEWS)/$(TOP)_func.sdc
-	cp $(SHIFT_SDC) $(VIEWS)/$(TOP)_shift.sdc
 	ls -l $(VIEWS)
 
 views-b: $(ECO_GDS)
 	@$(MAKE) --no-print-directory views VIEWS=$(FLOW_BUILD)/views_b VIEW_FINAL=$(FLOW_BUILD)/eco_final/$(TOP) \
 	  VIEW_FUNC_SDC=$(ECO_SDC)
 
-$(VIEWS)/$(TOP).sdc: $(VIEW_FUNC_SDC)
+VIEW_SDC_SESSION = FLOW_FINAL=$(VIEW_FINAL).odb VIEW_LIBS="$(SKEW_LIBS_$*)" VIEW_SPEF=$(VIEW_FINAL).spef VIEW_CORNER=$* \
+  FLOW_STAGE=views $(LAYOUT_VIEWS) flow/views_sdc.tcl
+
+$(VIEWS)/$(TOP)_func_%.sdc: $(VIEW_FINAL).gds $(VIEW_FUNC_SDC) flow/views_sdc.tcl
 	mkdir -p $(@D)
+	@echo "functional constraints at the $* corner, log in $(VIEWS)/func_$*.log"
+	@VIEW_SOURCE_SDC=$(VIEW_FUNC_SDC) VIEW_OUT_SDC=$@ $(VIEW_SDC_SESSION) > $(VIEWS)/func_$*.log 2>&1 \
+	  || { tail -n 30 $(VIEWS)/func_$*.log; exit 1; }
+
+$(VIEWS)/$(TOP)_shift_%.sdc: $(VIEW_FINAL).gds $(SHIFT_SDC) flow/views_sdc.tcl
+	mkdir -p $(@D)
+	@echo "shift constraints at the $* corner, log in $(VIEWS)/shift_$*.log"
+	@VIEW_SOURCE_SDC=$(SHIFT_SDC) VIEW_OUT_SDC=$@ $(VIEW_SDC_SESSION) > $(VIEWS)/shift_$*.log 2>&1 \
+	  || { tail -n 30 $(VIEWS)/shift_$*.log; exit 1; }
+
+$(VIEWS)/$(TOP)_model_%.sdc: $(VIEWS)/$(TOP)_func_%.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_logic.v: $(VIEWS)/$(TOP)_slow.lib
 
-$(VIEWS)/$(TOP)_%.lib: $(VIEW_FINAL).gds $(VIEWS)/$(TOP).sdc flow/views.tcl
+$(VIEWS)/$(TOP)_%.lib: $(VIEW_FINAL).gds $(VIEWS)/$(TOP)_model_%.sdc flow/views.tcl
 	@echo "timing model at the $* corner, log in $(VIEWS)/$*.log"
 	@FLOW_FINAL=$(VIEW_FINAL).odb FLOW_OUT=$(VIEWS) VIEW_CORNER=$* VIEW_LIBS="$(SKEW_LIBS_$*)" \
-	  VIEW_SDC=$(VIEWS)/$(TOP).sdc VIEW_SPEF=$(VIEW_FINAL).spef FLOW_STAGE=views $(LAYOUT_VIEWS) flow/views.tcl \
+	  VIEW_SDC=$(VIEWS)/$(TOP)_model_$*.sdc VIEW_SPEF=$(VIEW_FINAL).spef FLOW_STAGE=views $(LAYOUT_VIEWS) flow/views.tcl \
 	  > $(VIEWS)/$*.log 2>&1 || { tail -n 30 $(VIEWS)/$*.log; exit 1; }
 	@grep -c 'timing() *{' $@
 
@@ -242,6 +282,16 @@ views-readback:
 
 views-readback-b:
 	@$(MAKE) --no-print-directory views-readback READBACK_VIEWS=$(FLOW_BUILD)/views_b
+
+# a views folder whose functional constraints still source the sign-off helper, as the project's do
+.PHONY: views-readback-bad
+views-readback-bad:
+	rm -rf $(FLOW_BUILD)/views_bad && mkdir -p $(FLOW_BUILD)/views_bad
+	cp $(FUNC_SDC) $(FLOW_BUILD)/views_bad/$(TOP)_func_slow.sdc
+	@! READBACK_VIEWS=$(FLOW_BUILD)/views_bad READBACK_OUT=$(FLOW_BUILD)/views_bad/readback READBACK_TOP=$(TOP) \
+	  READBACK_STEP=block READBACK_LIBS="$(LIBS)" sta -no_splash -exit scripts/views_readback.tcl \
+	  > $(FLOW_BUILD)/views_bad/block_slow.log 2>&1
+	@grep 'FAIL: views_readback: .*_func_slow.sdc line [0-9]*: .*/opt/signoff' $(FLOW_BUILD)/views_bad/block_slow.log
 
 equivalence: $(PLACED_DEF)
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/reference $(EQUIVALENCE_DIR)/netlist

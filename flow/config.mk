@@ -49,6 +49,15 @@ SETUP_MARGIN := 10
 HOLD_MARGIN := 15
 FLOW_BUILD := build/flow
 
+# threshold recovery on the routed A-step layout, judged under the B-step constraints; in ps. A
+# swapped cell keeps 5 ps over the B-step ECO's setup margin, and its output slew stays under 90%
+# of the kit's 320 ps limit. Cells are taken in order of slack, in batches of the sizes given.
+RECOVERY_SETUP_MARGIN := 20
+RECOVERY_HOLD_MARGIN := 15
+RECOVERY_SLEW_LIMIT := 288
+RECOVERY_BATCHES := 2000 200
+RECOVERY_TYPICAL_LIBS = $(subst _SS_,_TT_,$(CELL_LIBS)) $(MEMORY_LIBS)
+
 # B-step timing ECO on the routed A-step layout, at 888.8 ps; margins in ps. The setup margin covers
 # differences between the layout tool's extraction and the sign-off run's.
 ECO_SDC := constraints/func_b.sdc

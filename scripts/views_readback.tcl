@@ -3,7 +3,7 @@ set views $::env(READBACK_VIEWS)
 set out $::env(READBACK_OUT)
 set top [expr {[info exists ::env(READBACK_TOP)] ? $::env(READBACK_TOP) : "daetra_slb"}]
 set corner [expr {[info exists ::env(READBACK_CORNER)] ? $::env(READBACK_CORNER) : "slow"}]
-set sdc_file [expr {[info exists ::env(READBACK_SDC)] ? $::env(READBACK_SDC) : "$views/${top}_func.sdc"}]
+set sdc_file [expr {[info exists ::env(READBACK_SDC)] ? $::env(READBACK_SDC) : "$views/${top}_func_$corner.sdc"}]
 file mkdir $out
 
 proc fail {message} {
@@ -27,29 +27,52 @@ proc read_result {name} {
   return $data
 }
 
-# clocks and port budgets as the functional SDC of the views writes them
+# the views' constraints must stand alone: no file sourced, and no procedure of the sign-off
+# command's helper
+proc check_self_contained {files} {
+  if {![llength $files]} { fail "no constraints to check" }
+  foreach sdc $files {
+    if {![file exists $sdc]} { fail "$sdc is missing" }
+    set file [open $sdc]
+    set number 0
+    foreach line [split [read $file] \n] {
+      incr number
+      if {[regexp {^\s*#} $line]} continue
+      if {[regexp {^\s*source\s|/opt/signoff|at_mean_arrival|mean_clock_arrival} $line]} {
+        close $file
+        fail "$sdc line $number: not self-contained: [string trim $line]"
+      }
+    }
+    close $file
+  }
+}
+
+# clocks and port budgets as the functional SDC of the views writes them: each port delay counts
+# from the clock arrival at a reference register
 proc read_budgets {sdc} {
   set budgets [dict create clocks {} ports {}]
   set file [open $sdc]
   set lines [split [read $file] \n]
   close $file
-  set arrivals {}
   foreach line $lines {
     if {[regexp {^create_clock -name (\S+) -period (\S+) \[get_ports (\S+)\]} $line -> clock period port]} {
       dict set budgets clocks $clock period $period
       dict set budgets clocks $clock port $port
     } elseif {[regexp {^set_clock_uncertainty -(setup|hold) (\S+) \[get_clocks (\S+)\]} $line -> side value clock]} {
       dict set budgets clocks $clock $side $value
-    } elseif {[regexp {^set (\w+) \[at_mean_arrival (\S+)\]} $line -> variable clock]} {
-      dict set arrivals $variable $clock
-    } elseif {[regexp {^set_(input|output)_delay \{\*\}\$(\w+) -(max|min) (\S+) \[get_ports (.+)\]\s*$} \
-                $line -> direction variable side value patterns]} {
-      if {![dict exists $arrivals $variable]} { fail "$sdc: no clock for \$$variable in: $line" }
+    } elseif {[regexp {^set_(input|output)_delay -clock (\S+) -reference_pin \[get_pins \{([^\}]+)\}\] -(max|min) (\S+) \[get_ports (.+)\]\s*$} \
+                $line -> direction clock reference side value patterns]} {
+      if {[dict exists $budgets clocks $clock reference] && [dict get $budgets clocks $clock reference] ne $reference} {
+        fail "$sdc: $clock counts from two registers"
+      }
+      dict set budgets clocks $clock reference $reference
       foreach pattern [lindex $patterns 0] {
         dict set budgets ports $pattern $side $value
-        dict set budgets ports $pattern clock [dict get $arrivals $variable]
+        dict set budgets ports $pattern clock $clock
         dict set budgets ports $pattern direction $direction
       }
+    } elseif {[regexp {^set_(input|output)_delay .* -(max|min) .*get_ports} $line]} {
+      fail "$sdc: unparsed port delay: $line"
     }
   }
   if {[dict size [dict get $budgets clocks]] < 2} { fail "$sdc: fewer than two clocks read" }
@@ -194,6 +217,7 @@ proc main {step} {
 
     block {
       # the netlist with its parasitics under the functional SDC, one corner
+      check_self_contained [concat [glob -nocomplain $views/*.sdc] [list $sdc_file]]
       foreach lib $::env(READBACK_LIBS) { read_liberty $lib }
       read_verilog $views/$top.v
       link_design $top
@@ -208,8 +232,13 @@ proc main {step} {
       dict set result hold_wns [format %.1f [worst_slack -min]]
       dict set result setup_tns [format %.1f [total_negative_slack -max]]
       dict set result hold_tns [format %.1f [total_negative_slack -min]]
-      foreach clock [dict keys [dict get $budgets clocks]] {
-        dict set result latency $clock [format %.1f [mean_clock_arrival $clock]]
+      # midway between the early and late clock arrival at the register that the budgets count from
+      dict for {clock entry} [dict get $budgets clocks] {
+        if {![dict exists $entry reference]} { fail "$sdc_file: no port delay counts from $clock" }
+        set pin [get_pins [dict get $entry reference]]
+        if {[llength $pin] != 1} { fail "$sdc_file: reference [dict get $entry reference] is not one pin" }
+        set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+        dict set result latency $clock [format %.1f $arrival]
       }
 
       set chosen $singles
@@ -240,8 +269,8 @@ proc main {step} {
 
     view {
       # the Liberty view in the shell. The clocks are propagated, so that OpenSTA adds the
-      # model's clock tree arcs, and the budgets are moved from the mean register arrival to the
-      # clock pin by the latency that the block step measured at the same corner.
+      # model's clock tree arcs, and the budgets are moved from the reference register's clock
+      # arrival to the clock pin by the latency that the block step measured at the same corner.
       set block [read_result $out/block_$corner.txt]
       foreach lib $::env(READBACK_LIBS) { read_liberty $lib }
       read_liberty $views/${top}_$corner.lib
@@ -300,7 +329,7 @@ proc main {step} {
       set latencies [lmap {clock value} [dict get $block latency] {string cat "$value ps ($clock)"}]
       puts "Netlist with SPEF, [dict get $block corner] corner: setup WNS [dict get $block setup_wns] ps\
         (TNS [dict get $block setup_tns]), hold WNS [dict get $block hold_wns] ps (TNS [dict get $block hold_tns]);\
-        mean register clock arrival [join $latencies {, }]."
+        clock arrival at the reference register [join $latencies {, }]."
       puts ""
 
       table_head {Port Budget {Liberty view} {Block netlist} {Setup slack, view / block} {Hold slack, view / block}
