@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, by readers wh
 no part in it and who worked concrete cases through it. Each row gives the failing case
 that was shown, its severity, the fix taken into the specification, and the test or run
 that covers it. Rows P1 to P6 come from a second reading of the plan. Rows S1 and up were
-found while the specification was written.
+found while the specification was written. Row C1 covers the clock gates added after RTL
+freeze, and was found while they were designed.
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +156,8 @@ found while the specification was written.
        unknown start value while its gate is closed in reset.
      - high
      - Wider enables whose extra loads are never read for the write queue words, the hazard
-       tags and the hazard entry state, and the output register left ungated. Every test
+       tags, the hazard entry state and the decision FIFO entries, and the output register
+       left ungated. Every test
        enable is ``scan_en``. The enable of every gate in front of registers with a reset
        includes that reset.
      - every bench run on the gated RTL; reset simulation and scan shift of the placed

@@ -407,7 +407,7 @@ while the clock is low, so the gated clock cannot glitch.
    * - decision FIFO entry
      - 16
      - 77
-     - a decision or release arrives and the write pointer is at the entry
+     - the write pointer is at the entry and the FIFO has room
    * - park ring position: connection index, hazard entry, flags
      - 64
      - 21
@@ -488,8 +488,10 @@ cycle than a register's data input would. Every enable in the table is decoded f
 registers in a few levels of logic. Where the exact enable would wait for the S6 decision
 (whose park closes the one-cycle hazard loop) or for ``dec_tready``, a wider enable is used
 whose extra loads are never read: the write queue slot takes the S6 word for every TCP
-descriptor, the hazard tags are loaded into the lowest free entry in every cycle, and a
-hazard entry's state is clocked in every cycle while it is held. The wider enables change
+descriptor, the hazard tags are loaded into the lowest free entry in every cycle, a
+hazard entry's state is clocked in every cycle while it is held, and the decision FIFO entry
+at the write pointer is loaded in every cycle while the FIFO has room. That entry counts as
+held only once the pointer moves past it. The wider enables change
 nothing that is seen at the ports, in any cycle.
 
 Scan

@@ -57,7 +57,8 @@ proc leaf_drivers {block} {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       } elseif {[[$iterm getInst] getMaster] ne "" && [[[$iterm getInst] getMaster] isSequential]} {
-        incr registers
+        # a clock gate is a sequential cell too, but the net that drives it lies higher in the tree
+        if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} { incr registers }
       }
     }
     if {$driver ne "" && $registers > 0 && [$driver findITerm A] ne "NULL"} { lappend leaves [list $net $driver] }

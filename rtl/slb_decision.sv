@@ -316,10 +316,11 @@ module slb_decision
     end
   end
 
-  // the slot at the write pointer is written whenever a decision arrives, so that its enable does not
-  // wait for dec_tready; it only counts as held when the pointer moves
+  // the slot at the write pointer is loaded in every cycle while the fifo has room, so that its enable
+  // waits neither for the s6 park decision and the releases nor for dec_tready. It only counts as held
+  // when the pointer moves.
   for (genvar k = 0; k < FIFO_DEPTH; k++) begin : g_entry
-    assign entry_enable[k] = incoming_valid & (fifo_write == 4'(k));
+    assign entry_enable[k] = (fifo_write == 4'(k)) & (fifo_count != 5'(FIFO_DEPTH));
 
     slb_clock_gate u_entry_gate (
       .clk        (clk),
