@@ -14,7 +14,9 @@ if {[info procs eco_round] eq ""} { fail "no eco_round procedure: the ECO hook d
 
 set block [ord::get_db_block]
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# the A-step's threshold recovery leaves RVT cells, whose gaps need RVT fillers
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R \
+  FILLERxp5_ASAP7_75t_R}
 
 # master and place by instance
 proc instance_state {block} {

@@ -278,6 +278,13 @@ if {[dict get $end setup_ends] > [dict get $start setup_ends] || [dict get $end 
   fail "more ends under the margins after recovery than before"
 }
 
+# fill again, so that each gap takes a filler of its neighbours' threshold implant
+remove_fillers
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL \
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
