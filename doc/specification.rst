@@ -298,7 +298,13 @@ In the routed layout of commit 407c650 the ingress, flow hash and cookie lie in 
 logic in the south-east corner, as planned. The placer put the hazard set in the north-west of
 the north band (x 79 um) and the park logic in the south-west (x 102 um), not beside the park
 store under the centre channel, and spread the table, compare and write queue over both bands
-around the centre. Timing is met with that placement, so no region was added.
+around the centre. Timing is met with that placement, so no region was added. A region
+beside the park store that held both units was tried on the floorplan of release 1.0 and left
+the park loop less slack after the clock tree (+16.4 against +30.5 ps), because the hazard
+set's inputs, the hazard tag from the north band and the written flags from the write queue,
+then cross the macro row instead (``runs/park_region.rst``). The placer spreads the cells
+without buffering or sizing of its own, so that the buffer trees are built once, by the
+repairs on the final places (``runs/buffering.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -372,9 +378,21 @@ The periods are written as 925.9 ps and 888.8 ps so that each is at or above its
 frequency. Setup uncertainty is 28.2 ps and hold 8.4 ps in both steps. The SRAM clock
 pins are on the register tree. Each SRAM has a buffer of its own beside the leaf buffer
 nearest its clock pin, driven from that buffer's input, so that it is clocked at the depth of
-the registers around it and adds its 25 fF to no register's leaf net. The tree is built for
-50 ps of sink slew at the slow corner, and the clock pins are held to 60 ps at the typical
-corner.
+the registers around it and adds its 25 fF to no register's leaf net. A leaf is a net that
+drives registers; a net that drives only clock gates lies higher in the tree. The tree is
+built for 50 ps of sink slew at the slow corner, and the clock pins are held to 60 ps at the
+typical corner.
+
+The tree is built from BUFx8, BUFx12f, BUFx16f and BUFx24 buffers with a BUFx24 root. On the
+placement of release 1.0 that gave seven levels instead of eight, half the tree cells, about
+36 ps less insertion delay at SS and 2,249 hold cells after the repair on the global routes
+instead of 3,451, because less of each SRAM write-data path lies outside the shared part of
+the tree (``runs/clock_tree_plan.rst``, ``runs/hold_trace.rst``). Each clock gate gets a
+tree of its own below it, balanced against the ungated branches. The upper levels of the tree
+keep the tree builder's double spacing at normal width, which keeps coupling off the part of
+the tree that most paths share and costs about half a point of track use in the channels. No
+wider rule is used: the kit gives no current limits against which a wider wire would be
+needed, and the channels are the scarcest tracks of the block.
 
 Clock gating
 ------------
@@ -519,6 +537,12 @@ merge and write selection (13,577 cells) and the write queue's 16 whole-bucket w
 with their forwarding (13,082 cells); the figures are from the flow's first synthesis
 at SS with LVT cells.
 
+Release 1.1 puts the registers that load on a shared enable behind clock gates (see `Clock
+gating`_), which removes their hold multiplexers: synthesis then gives 54,655 cells at
+``PARK_DEPTH`` 24, 23% under the planned 71,000, with the same function and the same 15,275
+registers. The outline stays as frozen at RTL freeze, so the starting utilization falls from
+48% to 46.3%.
+
 Timing ECO
 ----------
 
@@ -538,3 +562,13 @@ The A-step layout gets the same rounds under its own constraints on its routed d
 (``make route-eco``), before its final stage and before the B-step starts from it. The route
 stage repairs hold and slew on estimated wires, and a few input ports read short of hold on
 extracted wires; the A-step's rounds repair them there, with the same margins.
+
+After its rounds the A-step layout goes through a threshold recovery
+(``flow/vt_recovery.tcl``): cells move from SLVT to LVT and from LVT to RVT, in order of
+slack and in batches, where the setup slack at SS stays at least 20 ps under the B-step
+constraints, which are tighter than the A-step's on every path, hold and the slew and
+capacitance limits stay as they were, and no more ends fall under the margins. Clock tree
+cells, clock gates and registers keep their threshold. The swap keeps the footprint, so the
+routes stay as they are, and the layout is filled again for the new implants. The B-step
+then starts from the recovered layout with 20 ps in hand on every swapped cell, 5 ps more
+than its own rounds ask for.
