@@ -3,6 +3,10 @@ read_db $::env(ECO_START)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+# The functional constraints hold scan_en by case analysis, so timing reads no transition on its tree,
+# while the sign-off judges that tree's slew against the limits. The rounds lift the case analysis,
+# so that they see the tree's slew on the routed wires and repair it.
+unset_case_analysis [get_ports scan_en]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_DIR)/checks.tcl
 if {[info exists ::env(FLOW_HOOK)]} { source $::env(FLOW_HOOK) }
@@ -94,7 +98,8 @@ set total 0
 # repair rounds
 set setup_margin $::env(ECO_SETUP_MARGIN)
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
-  if {$wns >= $setup_margin && $hold >= $::env(ECO_HOLD_MARGIN)} break
+  set slew_ok [expr {[sta::max_slew_check_slack_limit] >= 0}]
+  if {$wns >= $setup_margin && $hold >= $::env(ECO_HOLD_MARGIN) && $slew_ok} break
   set before [instance_state $block]
   eco_round $rules $setup_margin $::env(ECO_HOLD_MARGIN)
   set after [instance_state $block]
@@ -114,6 +119,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   if {$touched == 0} break
 }
 close $record
+set_case_analysis 0 [get_ports scan_en]
 
 filler_placement $fillers
 global_connect

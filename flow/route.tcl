@@ -61,8 +61,12 @@ report_tns -digits 1
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded -digits 1 > $::env(FLOW_OUT)/global_setup.rpt
 
 # repair on the global routes
+# The scan_en tree is held constant by case analysis, so this is the last repair that sees its
+# slew: the routed repairs after it read no transition there. Its margin leaves room for the
+# detailed routes. With a margin of 10% one scan_en net of the gated layout read 344 ps on the
+# final extraction, against the 320 ps limit.
 global_route -start_incremental
-repair_design -slew_margin 10 {*}$::repair_design_options
+repair_design -slew_margin 20 {*}$::repair_design_options
 repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
 detailed_placement

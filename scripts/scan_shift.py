@@ -146,7 +146,7 @@ def prepare(args):
     # the kit ships RVT models only, so the netlist's LVT and SLVT cells get renamed copies. The
     # primitives, which live in the INVBUF file, are kept in the first copy alone.
     files = []
-    for flavour in ("L", "SL"):
+    for flavour in ("L", "SL", "R"):
         for name in CELL_MODELS:
             text = (Path(args.cell_models) / f"{name}.v").read_text()
             text = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", text)
