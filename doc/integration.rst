@@ -257,13 +257,15 @@ change as the chains shift. The shift constraints time every port at 4 ns in and
      - 985 each
    * - 14
      - ``clk``
-     - 976
+     - 984
    * - 15
      - ``pclk``
      - 495
 
-The 16 chains hold 15,261 flops, so one load takes 985 shift cycles. The lengths are those of
-the layout of commit aa8e1b3, read from its netlist by the scan shift check's trace.
+The 16 chains hold 15,269 flops, so one load takes 985 shift cycles. The lengths are those of
+the release 1.1 layouts (commit 8793e05), read from their netlists by the scan shift check's
+trace. Every clock gate has its test enable on ``scan_en``, so in shift every gate is open and
+every flop shifts on each clock edge.
 
 Power
 -----

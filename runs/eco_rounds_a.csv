@@ -1,3 +1,4 @@
 round,wns_ps,tns_ps,hold_ps,slvt_pct,added,removed,resized,swapped,moved,touched,touched_total,touched_pct
-0,14.5,0.0,6.3,22.29,0,0,0,0,0,0,0,0.00
-1,22.2,0.0,14.3,22.21,356,0,67,4,0,427,427,0.46
+0,26.5,0.0,1.6,23.17,0,0,0,0,0,0,0,0.00
+1,26.5,0.0,9.8,23.18,34,0,22,5,3,64,64,0.08
+2,26.5,0.0,10.3,23.18,0,0,2,0,0,2,66,0.09
