@@ -131,9 +131,10 @@ module slb_decision
   decision_t        release_decision;
   logic             incoming_valid;
   decision_t        incoming;
-  // each entry is driven on its own gated clock
+  // each entry is driven on its own gated clock. A packed array, because an unpacked one written on
+  // 16 clocks is read as a memory that the RTL-to-netlist check cannot model.
   // verilator lint_off MULTIDRIVEN
-  decision_t        fifo [FIFO_DEPTH];
+  decision_t [FIFO_DEPTH-1:0] fifo;
   // verilator lint_on MULTIDRIVEN
   logic [FIFO_DEPTH-1:0] entry_enable;
   logic [FIFO_DEPTH-1:0] entry_clk;
