@@ -155,6 +155,23 @@ estimate.
      - 0
      - 0 (DRC and LVS pass)
      - cell area 13,770 (A), 13,780 (B) by sign-off
+   * - ``make final eco-final`` on the gated RTL, commit d2d85b4 (``clock_gating.rst``)
+     - routed both steps; ``signoff run --only slack,clocks,electrical,power`` failed
+       electrical on one ``scan_en`` net (``scan_en_slew.rst``)
+     - sign-off: met (slack 39 of 39)
+     - 0
+     - met
+     - 0
+     - not run
+     - A-step 76,691 cells
+   * - ``make signoff`` on a clean checkout of 8793e05 (``release_1_1.rst``)
+     - A-step SIGNOFF FAIL, rtl check in error only ($mem_v2); B-step the same check in error, run ended by the out-of-memory killer; own checks pass
+     - sign-off: A +36.6, B +19.7 (func, SS)
+     - 0
+     - A +10.7, B +10.7 (func, FF)
+     - 0
+     - 0 (DRC and LVS pass)
+     - A-step 76,706 cells
 
 Area is the layout tool's design area (standard cells and macros, without fill). The route runs
 are recorded in ``route_pin_edges.rst``, the port buffers and scan-clock constraints in
