@@ -15,7 +15,8 @@ sign-off 2 hours 47 minutes. The verdict of the A-step::
 The RTL-to-netlist check reads the RTL with Yosys, which took the decision FIFO, an unpacked
 array whose entries are written on 16 gated clocks, for a memory cell that the check cannot
 model. Commit 48d06a2 makes the FIFO a packed array; the locked testbench passes on it with the
-same figures. The B-step's run failed the same check, and after 2 hours 45 minutes, with 20
+same figures, and ``signoff run --only rtl`` on its synthesized netlist passed (232 of 48,988
+compare points rest on random cycles, as 227 did in 1.0). The B-step's run failed the same check, and after 2 hours 45 minutes, with 20
 checks passed, it was ended by the machine's out-of-memory killer, while two more sign-off runs
 of some checks had been started beside it on the same machine. Its constraint checks
 (constrained, exceptions, sdc), IR drop, clocks, routing and goals did not end, and its record

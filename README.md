@@ -17,7 +17,8 @@ routing left off; `make final` also draws the routing density (`build/flow/final
 **Status: release 1.0 is the current release; release 1.1 is built but not signed off.** One
 run of `make signoff` on a clean checkout of commit 8793e05 gave `SIGNOFF FAIL` on the A-step with
 26 checks passed and one in error: the RTL-to-netlist check could not read the decision FIFO,
-an unpacked array written on 16 gated clocks (`$mem_v2`). Commit 48d06a2 makes it a packed array.
+an unpacked array written on 16 gated clocks (`$mem_v2`). Commit 48d06a2 makes it a packed array,
+and the check then passed on the new synthesized netlist (`signoff run --only rtl`).
 The B-step's sign-off run in the same make was ended by the machine's out-of-memory killer,
 while other runs had been started beside it, after 20 checks had passed and the same RTL check
 had failed in the same way; its constraint checks, IR drop, clocks, routing and goals did not
@@ -71,8 +72,8 @@ Open in 1.1, and listed in `signoff/pending` or below:
   of 70% (`congestion_channel_2`); the route has no overflow and DRC passes;
 - the sign-off command's mutant check passes its bars at 86.7% and 80% in control logic, with
   8 survivors (1.0: 93.3% and 95%). In the run of 8793e05 its prover could not model the decision FIFO written on
-  16 gated clocks, so no survivor was tried for equivalence; the packed FIFO of 48d06a2 may
-  change that. The testbench is locked, so no test
+  16 gated clocks, so no survivor was tried for equivalence. On the packed FIFO of 48d06a2 the
+  prover runs, and CI on that commit scored 90% and 90% with 5 survivors. The testbench is locked, so no test
   was added, and the proofs of the 1.0 survivors (`make formal-survivors`) no longer elaborate,
   because their file lists, locked with the testbench, lack the clock gate wrapper;
 - the hand-off constraints name, for each port budget, the register that it counts from, with
@@ -147,8 +148,8 @@ writes, and the flow through global placement: synthesis, floorplan, placement w
 scan stitching, an equivalence proof of the placed netlist against the RTL, the early
 sign-off of the constraints and taps, the floorplan check, and the own checks that apply
 at placement (scan shift, reset, SLVT share), each also shown to fail on its bad input. It
-took 5 minutes 55 seconds on a clean checkout of commit 8793e05 with an empty `HOME`, while
-two single-core sign-off audits ran beside it.
+took 7 minutes on a clean checkout of commit 48d06a2 with an empty `HOME`, while another
+sign-off check ran beside it.
 `.ci/run` first checks the machine's own tools (the sign-off command and those listed in
 `tools/commands.txt`), installs missing Debian packages with apt-get and pytest with pip.
 
