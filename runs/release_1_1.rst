@@ -261,6 +261,8 @@ What is still open
 - The centre channel uses 76.5% of M3 at the first global route, over the own bound of 70%
   (``signoff/pending``, ``congestion_channel_2``); there is no overflow, and DRC passes.
 - The mutant check passes its bars at 86.7% and 80% (1.0: 93.3% and 95%), with eight survivors
-  that its prover could not try, since it cannot model the decision FIFO on 16 gated clocks.
+  that its prover could not try, since it cannot model the decision FIFO on 16 gated clocks. On
+  the packed FIFO of 48d06a2 the prover runs, and CI on that commit scored 90% and 90% with 5
+  survivors.
 - The power figures rest on activity from a simulation without cell delays and on the SRAM
   powers of the specification, so they are estimates, as in 1.0.
