@@ -139,8 +139,10 @@ proc cell_state {name} {
   set slack 1e30
   set slew 0
   foreach pin [output_pins $name] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} continue
     set slack [expr {min($slack, [get_property $pin slack_max])}]
-    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+    foreach load [get_pins -quiet -of_objects $net] {
       set slew [expr {max($slew, [get_property $load slew_max])}]
     }
   }
