@@ -520,10 +520,13 @@ Every register outside the reset synchronizers is a scan flop. There are 16 chai
 they shift at 10 ns with ``scan_en`` high. The flops are swapped for scan flops after the
 floorplan and stitched by location after global placement, each ``clk`` chain in a
 vertical stripe of the core, north along its west half and back south along its east
-half. Once the clock tree is built, each chain is reordered leaf by leaf, so that the
-flops of one leaf buffer follow each other and only about one hop in fifteen crosses
-between leaves. A hop between leaves carries their skew into a path with no logic, and
-hold repair would otherwise buffer it. No chain ends on a synchronizer's first stage.
+half. Within a stripe the flops behind one clock gate are taken as one group at their
+centre, so that a chain enters each gate's branch once. Once the clock tree is built, each
+chain is reordered leaf by leaf, so that the flops of one leaf buffer follow each other and
+only about one hop in eight crosses between leaves. A hop between leaves carries their skew
+into a path with no logic, and hold repair would otherwise buffer it. The gated branches
+part from the free tree at the gates, so a hop between two of them shares the least of the
+tree and needs the most hold repair. No chain ends on a synchronizer's first stage.
 
 Sizing
 ------

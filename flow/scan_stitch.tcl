@@ -60,6 +60,16 @@ proc port_buffer {name neighbour} {
   return $buffer
 }
 
+# clock gate that drives a flop, or none
+proc clock_gate {inst} {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
 proc inst_center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -88,10 +98,47 @@ foreach {domain count first} $chain_plan {
   set size [expr {([llength $flops] + $count - 1) / $count}]
   for {set chain 0} {$chain < $count} {incr chain} {
     set stripe [lrange $flops [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
-    set half [expr {[llength $stripe] / 2}]
-    set north [lsort -integer -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
-    set south [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]
-    set order [lmap flop [concat $north $south] {lindex $flop 0}]
+
+    # the flops behind one clock gate stay together, because a hop between two gated branches
+    # carries their skew and the derate on both into a shift path with no logic
+    set groups [dict create]
+    foreach flop $stripe {
+      dict lappend groups [clock_gate [lindex $flop 0]] $flop
+    }
+    set items {}
+    dict for {gate members} $groups {
+      if {$gate eq ""} {
+        foreach flop $members { lappend items [list [list $flop] {*}[lrange $flop 1 2]] }
+        continue
+      }
+      set x 0
+      set y 0
+      foreach flop $members {
+        incr x [lindex $flop 1]
+        incr y [lindex $flop 2]
+      }
+      lappend items [list $members [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+    }
+
+    # split west and east by flop count, then north along the west half and south along the east
+    set west {}
+    set east {}
+    set count_west 0
+    foreach item [lsort -integer -index 1 $items] {
+      if {$count_west < [llength $stripe] / 2} {
+        lappend west $item
+        incr count_west [llength [lindex $item 0]]
+      } else {
+        lappend east $item
+      }
+    }
+    set order {}
+    foreach item [lsort -integer -index 2 $west] {
+      lappend order {*}[lmap flop [lsort -integer -index 2 [lindex $item 0]] {lindex $flop 0}]
+    }
+    foreach item [lsort -integer -decreasing -index 2 $east] {
+      lappend order {*}[lmap flop [lsort -integer -decreasing -index 2 [lindex $item 0]] {lindex $flop 0}]
+    }
 
     # a synchronizer's first stage never ends a chain, since the scan output would be a second reader
     set tail [llength $order]
