@@ -81,7 +81,28 @@ def scan_hops(cells, pins):
         for pin, net in connections.items():
             if pin in OUTPUTS:
                 driver[net] = name
-    same = across = buffered_same = buffered_across = 0
+
+    # the clock gate above a clock net, or none for the free tree
+    gates = {}
+
+    def gate_of(net):
+        start = net
+        if start in gates:
+            return gates[start]
+        gate = None
+        while net in driver:
+            source = driver[net]
+            if cells[source].startswith("ICG"):
+                gate = source
+                break
+            if "A" not in pins[source]:
+                break
+            net = pins[source]["A"]
+        gates[start] = gate
+        return gate
+
+    hops = collections.Counter()
+    buffered = collections.Counter()
     for name, master in cells.items():
         if not master.startswith("SDF") or "SI" not in pins[name]:
             continue
@@ -93,13 +114,17 @@ def scan_hops(cells, pins):
         source = driver.get(net)
         if source is None or not cells[source].startswith("SDF"):
             continue
-        if pins[source].get("CLK") == pins[name].get("CLK"):
-            same += 1
-            buffered_same += buffers > 0
+        launch = pins[source].get("CLK")
+        capture = pins[name].get("CLK")
+        if launch == capture:
+            kind = "within one clock leaf"
+        elif gate_of(launch) == gate_of(capture):
+            kind = "between leaves of one gate" if gate_of(launch) else "between leaves of the free tree"
         else:
-            across += 1
-            buffered_across += buffers > 0
-    return same, buffered_same, across, buffered_across
+            kind = "between leaves of different gates or the free tree"
+        hops[kind] += 1
+        buffered[kind] += buffers > 0
+    return hops, buffered
 
 
 def main():
@@ -124,9 +149,10 @@ def main():
     print()
     for sink, count in hold_sinks(cells, pins).most_common():
         print(f"hold chains ending on a {sink}: {count}")
-    same, buffered_same, across, buffered_across = scan_hops(cells, pins)
-    print(f"scan hops within one clock leaf: {same}, {buffered_same} of them behind buffers")
-    print(f"scan hops between clock leaves: {across}, {buffered_across} of them behind buffers")
+    hops, buffered = scan_hops(cells, pins)
+    for kind in ["within one clock leaf", "between leaves of one gate", "between leaves of the free tree",
+                 "between leaves of different gates or the free tree"]:
+        print(f"scan hops {kind}: {hops[kind]}, {buffered[kind]} of them behind buffers")
 
 
 if __name__ == "__main__":
