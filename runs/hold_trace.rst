@@ -110,3 +110,92 @@ count and the hold WNS at FF on extracted wires are not known. Scan-input chains
 hold cells rose from 385 to 725, on leaves that drive more flops over a wider area. That was not
 traced. The chain trace was made on the release
 layout only, not on the new one.
+
+Release 1.1: scan hops between gated branches
+---------------------------------------------
+
+With the clock gates of release 1.1 the routed A-step of commit 8793e05 held 7,239 hold cells
+against 3,802 in release 1.0. ``scripts/cell_breakdown.py`` on that run's final netlist sorts the
+3,560 chains by the pin they end on (1,820 scan inputs, 1,193 register data inputs, 546 other
+logic, one SRAM input) and the scan hops by the clock branches of their two flops:
+
+.. list-table:: Scan hops on the final netlist of the run of 8793e05
+   :header-rows: 1
+
+   * - Hop
+     - Hops
+     - Behind buffers
+   * - within one clock leaf
+     - 13,200
+     - 541
+   * - between leaves under one gate
+     - 67
+     - 11
+   * - between leaves of the free tree
+     - 352
+     - 95
+   * - between leaves under different gates, or a gate and the free tree
+     - 1,634
+     - 1,485
+
+So nine in ten hops between gated branches needed hold repair, against one in four between free
+leaves. A gated branch parts from the tree at its gate, which the tree builder places high up,
+so two flops under different gates share little of the tree, and the 5% derate on the rest
+outweighs their clock-to-output in a shift path with no logic. Stitching by location crossed
+between gates 1,634 times, because the groups of neighbouring gates are placed interleaved.
+
+``flow/scan_stitch.tcl`` now orders the flops of each chain's stripe with each gate's flops as
+one group at their centre. Each column below was built by ``make final eco-final`` at 8 threads
+from a clean build folder; the first is commit c7d395d, the second 6bad7d5. A third variant,
+with each gate's group cut into bands of 20 um to keep the hops short, was built and not kept.
+
+.. list-table:: Routed A-step, final netlist
+   :header-rows: 1
+
+   * - Figure
+     - c7d395d (by location)
+     - 6bad7d5 (by gate)
+     - bands of 20 um
+   * - cells without fill, decap and taps
+     - 75,543
+     - 75,014
+     - 77,763
+   * - hold cells
+     - 6,964
+     - 5,106
+     - 9,008
+   * - chains ending on scan inputs
+     - 1,908
+     - 935
+     - 1,384
+   * - chains ending on register data inputs
+     - 1,244
+     - 1,195
+     - 1,482
+   * - chains ending in other logic
+     - 890
+     - 531
+     - 1,605
+   * - scan hops under different gates (behind buffers)
+     - 1,717 (1,462)
+     - 506 (352)
+     - 1,116 (918)
+   * - setup repair buffers
+     - 7,395
+     - 9,040
+     - 7,369
+   * - placed wire length (legalized HPWL)
+     - 1,389,713 um
+     - 1,444,795 um
+     - 1,417,957 um
+   * - B-step ECO, instances touched
+     - 1.05%
+     - 0.22%
+     - 1.78%
+
+The chains on scan inputs fall by half in both variants that group by gate. The other counts
+move by more than that between layouts that differ only in their scan order: chains in other
+logic range from 531 to 1,605 and setup buffers from 7,369 to 9,040. A single build of each
+therefore shows the cause and the direction of the fix, not its size. The chains in other logic
+were not traced again on these layouts; on release 1.0 they ended on the banks' write data
+(above), and that cause is unchanged by the gates.
