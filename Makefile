@@ -503,6 +503,21 @@ port-skew-bad:
 	@! python3 scripts/port_skew.py $(OWN_BUILD)/skew_bad/slow_func.txt --pending /dev/null > $(OWN_BUILD)/skew_bad/check.log
 	@grep 'FAIL: port_skew_slow: 1 core_clk registers in func lie over 30 ps' $(OWN_BUILD)/skew_bad/check.log
 
+# hold chains of a routed layout traced to their endpoints and clock skew, one session a mode and
+# corner; a report for the run records, not a check
+HOLD_TRACE_DB ?= $(FLOW_BUILD)/final/$(TOP).odb
+HOLD_TRACE_SPEF ?= $(FLOW_BUILD)/final/$(TOP).spef
+HOLD_TRACE_OUT ?= $(FLOW_BUILD)/hold_trace
+.PHONY: hold-trace
+hold-trace:
+	rm -rf $(HOLD_TRACE_OUT) && mkdir -p $(HOLD_TRACE_OUT)
+	@$(foreach mode,func shift,$(foreach corner,slow fast, \
+	  FLOW_STAGE=hold_trace HOLD_DB=$(HOLD_TRACE_DB) HOLD_SPEF=$(HOLD_TRACE_SPEF) HOLD_LIBS="$(SKEW_LIBS_$(corner))" \
+	  HOLD_SDC=$(SKEW_SDC_$(mode)) HOLD_OUT=$(HOLD_TRACE_OUT)/$(mode)_$(corner).tsv $(LAYOUT) scripts/hold_trace.tcl \
+	  > $(HOLD_TRACE_OUT)/$(mode)_$(corner).log 2>&1 || { tail -n 20 $(HOLD_TRACE_OUT)/$(mode)_$(corner).log; exit 1; };))
+	python3 scripts/hold_trace.py $(foreach mode,func shift,$(foreach corner,slow fast,$(HOLD_TRACE_OUT)/$(mode)_$(corner).tsv)) \
+	  | tee $(HOLD_TRACE_OUT)/summary.txt
+
 congestion:
 	@python3 scripts/check_congestion.py $(CONGESTION_REPORT)
 

@@ -199,3 +199,85 @@ logic range from 531 to 1,605 and setup buffers from 7,369 to 9,040. A single bu
 therefore shows the cause and the direction of the fix, not its size. The chains in other logic
 were not traced again on these layouts; on release 1.0 they ended on the banks' write data
 (above), and that cause is unchanged by the gates.
+
+Release 1.1 layout: every chain traced
+--------------------------------------
+
+``make hold-trace`` times the routed A-step with its own parasitics in four sessions, one for
+each mode at SS and at FF, and takes for the last cell of every hold chain the worst hold path
+through it (``scripts/hold_trace.tcl``). ``scripts/hold_trace.py`` then sorts the chains by the
+endpoint of that path and counts a chain as needed where the path without the chain's delay would
+lie under the repair's 15 ps margin in any of the four sessions, and as missed where it would fail
+outright. That estimate leaves out the load of the removed cells. The layout traced was built at 8 threads
+from commit 67acc0e, and its final DEF is byte-equal to the one that the release run of 451e9e5
+built. It holds 5,106 hold cells that end in
+2,853 chains.
+
+.. list-table:: Hold chains of the release 1.1 A-step, by endpoint (skew: capture clock arrival
+   minus launch clock arrival, worst of the four sessions)
+   :header-rows: 1
+
+   * - Endpoint
+     - Chains
+     - Skew median (ps)
+     - Needed (under 15 ps)
+     - Missed without the chain
+   * - pass-through first stage, from ``pt_in_*``
+     - 453
+     - (port)
+     - 441
+     - 224
+   * - ingress registers, from ``desc_*``
+     - 406
+     - (port)
+     - 404
+     - 396
+   * - other registers and scan inputs, from ports
+     - 10
+     - (port)
+     - 9
+     - 5
+   * - bank, map and park store write data
+     - 439
+     - 56 to 64
+     - 273
+     - 48
+   * - scan inputs, from registers
+     - 929
+     - 51 to 57
+     - 776
+     - 66
+   * - register data, from registers
+     - 580
+     - 48 to 63
+     - 188
+     - 10
+   * - output ports, SRAM address and enables
+     - 36
+     - (mixed)
+     - 1
+     - 0
+   * - total
+     - 2,853
+     -
+     - 2,092
+     - 749
+
+There are three causes.
+
+* Port inputs (859 chains). The specification's port budgets give every input a minimum delay of
+  0 ps against the mean clock arrival at the registers, which the locked limits also hold (the
+  SDC's ``-min`` may be no more than the first entry of ``input_pct``, which is 0). The capture
+  register's clock then arrives later than the data by the early and late derates on about 390
+  ps of tree at SS and its offset from the mean, so almost every such path needs 60 ps (pass-through)
+  to 130 ps (ingress) of delay. This hold repair is the cost of the budget, and it stays.
+* SRAM write data (439 chains). As in release 1.0, the bank clocks reach the macros 56 to 64 ps
+  after the registers that launch the install words, and the SRAM's hold is 55 ps with its derate.
+* Scan and register-to-register paths (1,509 chains). Their skews are those of neighbouring
+  branches under the derate, and most of them are needed only for the margin: 964 lie under it
+  without the chain and 76 would miss.
+
+The repair puts the cells in at the clock tree and on the global routes, against estimated wires.
+761 chains now have more than the 15 ps margin without their delay, so about a quarter of the
+chains could come out on the routed layout. No removal step was built, because each removal
+reroutes its net and the ECO stages keep to the instance budget.
