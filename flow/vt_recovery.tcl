@@ -149,17 +149,53 @@ proc cell_state {name} {
   return [list $slack $slew]
 }
 
+# cells between a port and the first register or SRAM, found through the netlist both ways
+proc port_path_cells {} {
+  global block
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+    set frontier [list $net]
+    while {[llength $frontier]} {
+      set next {}
+      foreach current $frontier {
+        foreach iterm [$current getITerms] {
+          if {$output != [$iterm isOutputSignal]} continue
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if {[$master isBlock] || [$inst findITerm CLK] ne "NULL" || [dict exists $found [$inst getName]]} continue
+          dict set found [$inst getName] 1
+          foreach other [$inst getITerms] {
+            if {[$other getNet] eq "NULL"} continue
+            if {($output && [$other isInputSignal]) || (!$output && [$other isOutputSignal])} { lappend next [$other getNet] }
+          }
+        }
+      }
+      set frontier $next
+    }
+  }
+  return $found
+}
+
 # cells that may move up: kit cells with a higher flavour, timed by the constraints, not fixed,
 # and with no pin on the clock network, which leaves out the tree, the registers and latches, and
-# whatever drives a clock pin
+# whatever drives a clock pin. Cells on port paths keep their threshold, because their nets are
+# long and the layout tool's extraction reads them fast: on the B-step of 451e9e5 sign-off timed
+# the path from scan_in[13] 36 ps slower than the tool did, after this stage had moved its three
+# repeaters to RVT.
+set port_cells [port_path_cells]
+puts "recovery: [dict size $port_cells] cells on port paths kept"
 proc candidates {flavour} {
-  global block setup_margin
+  global block setup_margin port_cells
   set found {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![string match *_ASAP7_75t_$flavour [$master getName]] || [regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} continue
     if {[$inst isDoNotTouch] || [higher $master] eq ""} continue
     set name [$inst getName]
+    if {[dict exists $port_cells $name]} continue
     set pins [get_pins -of_objects [get_cells $name]]
     if {[lsearch -exact [lmap pin $pins {sta::is_clock $pin}] 1] >= 0} continue
     set slack [lindex [cell_state $name] 0]
