@@ -50,7 +50,7 @@ $(STAMPS)/route_eco: $(STAMPS)/route FORCE
 
 $(STAMPS)/vt_recovery: $(STAMPS)/route_eco FORCE
 	$(call stamp,$< flow/vt_recovery.tcl $(ECO_SDC),$(RECOVERY_SETUP_MARGIN) $(RECOVERY_HOLD_MARGIN) \
-	  $(RECOVERY_SLEW_LIMIT) $(RECOVERY_BATCHES) $(RECOVERY_TYPICAL_LIBS))
+	  $(RECOVERY_PORT_MARGIN) $(RECOVERY_SLEW_LIMIT) $(RECOVERY_BATCHES) $(RECOVERY_TYPICAL_LIBS))
 
 $(STAMPS)/final: $(STAMPS)/vt_recovery FORCE
 	$(call stamp,$< flow/final.tcl flow/gds.py,$(CELL_GDS))
@@ -142,6 +142,7 @@ $(RECOVERY_DB): $(STAMPS)/vt_recovery | $(ROUTE_ECO_DB) $(FAST_MEMORY_LIBS)
 	@echo "threshold recovery on the routed layout, log in $(@D)/recovery.log"
 	@FLOW_STAGE=vt_recovery FLOW_ROUTED=$(ROUTE_ECO_DB) FLOW_OUT=$(@D) FLOW_FAST_LIBS="$(FAST_LIBS)" \
 	  RECOVERY_SETUP_MARGIN=$(RECOVERY_SETUP_MARGIN) RECOVERY_HOLD_MARGIN=$(RECOVERY_HOLD_MARGIN) \
+	  RECOVERY_PORT_MARGIN=$(RECOVERY_PORT_MARGIN) \
 	  RECOVERY_SLEW_LIMIT=$(RECOVERY_SLEW_LIMIT) RECOVERY_BATCHES="$(RECOVERY_BATCHES)" $(ECO_FINAL_LAYOUT) \
 	  flow/vt_recovery.tcl > $(@D)/recovery.log 2>&1 || { tail -n 30 $(@D)/recovery.log; exit 1; }
 	@$(foreach step,before after,echo "leakage $(step) recovery, log in $(@D)/leakage_$(step).log"; \

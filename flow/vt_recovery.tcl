@@ -40,6 +40,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set out $::env(FLOW_OUT)
 set setup_margin $::env(RECOVERY_SETUP_MARGIN)
+set port_margin $::env(RECOVERY_PORT_MARGIN)
 set hold_margin $::env(RECOVERY_HOLD_MARGIN)
 set slew_limit $::env(RECOVERY_SLEW_LIMIT)
 
@@ -181,25 +182,28 @@ proc port_path_cells {} {
 
 # cells that may move up: kit cells with a higher flavour, timed by the constraints, not fixed,
 # and with no pin on the clock network, which leaves out the tree, the registers and latches, and
-# whatever drives a clock pin. Cells on port paths keep their threshold, because their nets are
+# whatever drives a clock pin. Cells on port paths keep a wider margin, because their nets are
 # long and the layout tool's extraction reads them fast: on the B-step of 451e9e5 sign-off timed
 # the path from scan_in[13] 36 ps slower than the tool did, after this stage had moved its three
 # repeaters to RVT.
 set port_cells [port_path_cells]
-puts "recovery: [dict size $port_cells] cells on port paths kept"
+puts "recovery: [dict size $port_cells] cells on port paths, kept at $port_margin ps"
+proc margin_of {name} {
+  global port_cells port_margin setup_margin
+  expr {[dict exists $port_cells $name] ? $port_margin : $setup_margin}
+}
 proc candidates {flavour} {
-  global block setup_margin port_cells
+  global block
   set found {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![string match *_ASAP7_75t_$flavour [$master getName]] || [regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} continue
     if {[$inst isDoNotTouch] || [higher $master] eq ""} continue
     set name [$inst getName]
-    if {[dict exists $port_cells $name]} continue
     set pins [get_pins -of_objects [get_cells $name]]
     if {[lsearch -exact [lmap pin $pins {sta::is_clock $pin}] 1] >= 0} continue
     set slack [lindex [cell_state $name] 0]
-    if {$slack < 1e20 && $slack >= $setup_margin} { lappend found [list $slack $name] }
+    if {$slack < 1e20 && $slack >= [margin_of $name]} { lappend found [list $slack $name] }
   }
   lsort -real -decreasing -index 0 $found
 }
@@ -254,7 +258,7 @@ foreach {flavour} {SL L} {
         set kept_now {}
         foreach entry $held {
           lassign [cell_state [lindex $entry 0]] slack slew
-          if {$slack < $setup_margin || $slew > $slew_limit} {
+          if {$slack < [margin_of [lindex $entry 0]] || $slew > $slew_limit} {
             lappend failed $entry
           } else {
             lappend kept_now $entry
