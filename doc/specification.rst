@@ -571,7 +571,9 @@ After its rounds the A-step layout goes through a threshold recovery
 slack and in batches, where the setup slack at SS stays at least 20 ps under the B-step
 constraints, which are tighter than the A-step's on every path, hold and the slew and
 capacitance limits stay as they were, and no more ends fall under the margins. Clock tree
-cells, clock gates and registers keep their threshold. The swap keeps the footprint, so the
+cells, clock gates and registers keep their threshold. A cell between a port and the first
+register or SRAM moves only where 60 ps remain, because the layout tool's extraction reads the
+long port nets faster than sign-off does (36 ps on one scan input path of the B-step). The swap keeps the footprint, so the
 routes stay as they are, and the layout is filled again for the new implants. The B-step
 then starts from the recovered layout with 20 ps in hand on every swapped cell, 5 ps more
 than its own rounds ask for.

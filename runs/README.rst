@@ -172,6 +172,25 @@ estimate.
      - 0
      - 0 (DRC and LVS pass)
      - A-step 76,706 cells
+   * - ``make final eco-final`` at 8 threads on c7d395d, 6bad7d5 and a variant in bands of 20 um
+       (``hold_trace.rst``)
+     - routed both steps; scan stitching by clock gate kept
+     - layout tool after the A-step ECO stage: +18.2 (c7d395d), +25.1 (6bad7d5)
+     - 0
+     - met
+     - 0
+     - not run
+     - A-step 75,543, 75,014 and 77,763 cells
+   * - ``make signoff`` on a clean checkout of 451e9e5, second try, with the B-step's sign-off run
+       again on the same build (``release_1_1.rst``)
+     - A-step SIGNOFF PASS; B-step SIGNOFF FAIL, one setup path 6.8 ps short (``scan_in[13]``);
+       own checks pass
+     - sign-off: A +13.6, B -6.8 (func, SS)
+     - B -6.8
+     - A +8.9, B +8.6 (func, FF)
+     - 0
+     - 0 (DRC and LVS pass)
+     - A-step 75,014 cells
 
 Area is the layout tool's design area (standard cells and macros, without fill). The route runs
 are recorded in ``route_pin_edges.rst``, the port buffers and scan-clock constraints in

@@ -1,4 +1,3 @@
 round,wns_ps,tns_ps,hold_ps,slvt_pct,added,removed,resized,swapped,moved,touched,touched_total,touched_pct
-0,26.5,0.0,1.6,23.17,0,0,0,0,0,0,0,0.00
-1,26.5,0.0,9.8,23.18,34,0,22,5,3,64,64,0.08
-2,26.5,0.0,10.3,23.18,0,0,2,0,0,2,66,0.09
+0,25.1,0.0,8.3,24.29,0,0,0,0,0,0,0,0.00
+1,25.1,0.0,10.2,24.31,28,0,24,5,0,57,57,0.08

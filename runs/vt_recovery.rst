@@ -150,3 +150,19 @@ tool's extraction, not the sign-off run's, and no sign-off run (timing, DRC, LVS
 on the recovered layout. The GDS merge, the abstract (whose implant obstructions may change with
 RVT cells) and the shift mode were not checked. Leakage at SS and FF was not read. Hold at FF
 stays at 14.3 ps, under the flow's 15 ps margin, as on the release layout.
+
+Port paths
+----------
+
+In the run of 451e9e5 the B-step missed setup at SS by 6.8 ps from ``scan_in[13]`` to the first
+flop of its chain. The stage had moved the path's three repeaters from SLVT to RVT, because the
+layout tool gave the path more than the 20 ps margin; on the final B-step database the tool read
++29.3 ps and sign-off -6.8 ps, with the repeaters 13% slower on 20% higher slews. The stage now
+finds the cells between each port and the first register or SRAM through the netlist (6,418
+cells, among them the 1,651 port buffers and the hold cells of the input paths) and lets them
+move up only where 60 ps of setup slack remain (``RECOVERY_PORT_MARGIN``), 40 ps more than the
+other cells. Keeping them all at their threshold (82d3003) was tried first, and let hold at FF
+fall to +3.2 ps on the pass-through inputs, whose hold buffers then stayed fast.
+With the margin, ``signoff run --only slack,electrical`` on the rebuilt layouts passes on both
+steps: the B-step's functional setup at SS is +17.7 ps and hold at FF +8.9 ps, the A-step's
++36.4 ps and +8.9 ps. ``release_1_1.rst`` gives both fixes against the release run.
