@@ -19,8 +19,8 @@ daetra_slb,exceptions,14
 daetra_slb,hold_slack_ns,0.008867
 daetra_slb,max_delays_ns,10.9259
 daetra_slb,period_ns,0.9259
-daetra_slb,power_mw,94.9829
-daetra_slb,setup_slack_ns,0.013631
+daetra_slb,power_mw,95.0358
+daetra_slb,setup_slack_ns,0.036386
 daetra_slb,synth_cells,54706
 daetra_slb,timed_endpoints,67740
 daetra_slb,wire_length_um,1.63267e+06
@@ -41,11 +41,11 @@ daetra_slb_b,core_area_um2,77467.4
 daetra_slb_b,die_area_um2,80078.7
 daetra_slb_b,excepted_endpoints,1692
 daetra_slb_b,exceptions,14
-daetra_slb_b,hold_slack_ns,0.008634
+daetra_slb_b,hold_slack_ns,0.00889
 daetra_slb_b,max_delays_ns,10.8888
 daetra_slb_b,period_ns,0.8888
-daetra_slb_b,power_mw,97.2694
-daetra_slb_b,setup_slack_ns,-0.006797
+daetra_slb_b,power_mw,97.326
+daetra_slb_b,setup_slack_ns,0.017705
 daetra_slb_b,synth_cells,54706
 daetra_slb_b,timed_endpoints,67740
-daetra_slb_b,wire_length_um,1.63269e+06
+daetra_slb_b,wire_length_um,1.6327e+06
