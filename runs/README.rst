@@ -191,6 +191,24 @@ estimate.
      - 0
      - 0 (DRC and LVS pass)
      - A-step 75,014 cells
+   * - ``signoff run --only slack,electrical`` on the layouts of 82d3003 and 9ed88d1, development
+       build at 8 threads (``release_1_1.rst``, ``vt_recovery.rst``)
+     - 82d3003: B-step setup met, hold at FF +3.2; 9ed88d1: both steps pass
+     - sign-off: 9ed88d1 A +36.4, B +17.7 (func, SS)
+     - 0
+     - 9ed88d1 A +8.9, B +8.9 (func, FF)
+     - 0
+     - not run
+     - A-step 75,014 cells
+   * - ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of dbd8142, alone on the
+       machine: the release run of 1.1 (``release_1_1.rst``)
+     - A-step and B-step SIGNOFF PASS; own checks pass
+     - sign-off: A +36.4, B +17.7 (func, SS)
+     - 0
+     - A +8.9, B +8.9 (func, FF)
+     - 0
+     - 0 (DRC and LVS pass)
+     - A-step 75,014 cells
 
 Area is the layout tool's design area (standard cells and macros, without fill). The route runs
 are recorded in ``route_pin_edges.rst``, the port buffers and scan-clock constraints in

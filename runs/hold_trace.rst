@@ -209,9 +209,10 @@ through it (``scripts/hold_trace.tcl``). ``scripts/hold_trace.py`` then sorts th
 endpoint of that path and counts a chain as needed where the path without the chain's delay would
 lie under the repair's 15 ps margin in any of the four sessions, and as missed where it would fail
 outright. That estimate leaves out the load of the removed cells. The layout traced was built at 8 threads
-from commit 67acc0e, and its final DEF is byte-equal to the one that the release run of 451e9e5
-built. It holds 5,106 hold cells that end in
-2,853 chains.
+from commit 67acc0e, and its final DEF is byte-equal to the one that the candidate run of 451e9e5
+built. The release run of dbd8142 keeps its cells, placement and wires and chose other
+thresholds for some of them (``vt_recovery.rst``, Port paths), so the chains are the same; their
+slacks were not traced again. It holds 5,106 hold cells that end in 2,853 chains.
 
 .. list-table:: Hold chains of the release 1.1 A-step, by endpoint (skew: capture clock arrival
    minus launch clock arrival, worst of the four sessions)

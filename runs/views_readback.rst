@@ -410,3 +410,36 @@ steps.
 
 The gaps are the same size as on the layout of commit aa8e1b3, and were not traced further on
 this layout.
+
+Release 1.1 layout
+------------------
+
+``make views-readback`` and ``make views-readback-b`` were run on the views that the release run
+of 1.1 built (commit dbd8142), in its build folder after the run. Every view links with the same
+1,769 signal pins and two supply pins, and every listed port fits its budget in the view and in
+the netlist, on both steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow corner
+     - A-step
+     - B-step
+   * - netlist with SPEF, setup WNS and hold WNS
+     - +26.1 ps, +36.1 ps
+     - +16.3 ps, +34.2 ps
+   * - clock arrival at the reference register, ``clk`` and ``pclk``
+     - 352.1 ps, 190.8 ps
+     - 352.1 ps, 190.8 ps
+   * - minimum period of ``clk`` in the slow, typical and fast views
+     - 899.9, 778.0, 730.0 ps
+     - 873.3, 776.7, 728.6 ps
+   * - Liberty area
+     - 37,404.8 um2
+     - 37,405.8 um2
+   * - largest gap, view slack less netlist slack
+     - 25.7 ps setup, 28.4 ps hold (both ``pt_in_data[193]``)
+     - 27.6 ps setup, 30.3 ps hold (both ``pt_in_data[193]``)
+
+The gaps are 1.1 to 1.3 ps (A-step) and 3.0 to 3.1 ps (B-step) wider than on the layout of
+release 1.0, and again on a pass-through input. They were not traced further on this layout.

@@ -11,39 +11,34 @@ to 1.125 GHz by timing ECO on the routed A-step database (B-step).
 
 ![Floorplan of the routed A-step layout: macro row, pin channels, bands and units by colour](doc/layout.png)
 
-The picture is drawn by `make final` from the A-step layout of the release 1.1 candidate (commit
-451e9e5), with routing left off; `make final` also draws the routing density
+The picture is drawn by `make final` from the A-step layout of release 1.1 (the release run of
+commit dbd8142), with routing left off; `make final` also draws the routing density
 (`build/flow/final/routing.png`).
 
-**Status: release 1.0 is the current release; release 1.1 is built but not signed off.** On a
-clean checkout of commit 451e9e5, `make signoff` gave `SIGNOFF PASS` on the A-step (28 checks
-passed) and every own check passed on both layouts. The B-step's sign-off process in that run
-was ended by the machine's out-of-memory killer while other runs shared the machine; run again
-on the same build folder, it failed one item: setup in the functional mode at SS misses by
-6.8 ps on the path from `scan_in[13]` to the first flop of its chain. The threshold recovery
-stage had moved that path's three repeaters to RVT on the layout tool's timing, which reads the
-long port net 36 ps faster than sign-off. Since commit 9ed88d1 that stage leaves a cell on a
-port path only where it keeps 60 ps of setup slack, 40 ps more than the other cells, and
-`signoff run --only slack,electrical` on its layouts passes on both steps (B-step setup at SS
-+17.7 ps, hold at FF +8.9 ps). A whole `make signoff` on 9ed88d1 has not been run
-(`runs/release_1_1.rst`). `signoff/pending` lists two misses of the
-project's own floorplan and congestion checks, which the sign-off command does not judge.
+**Status: release 1.1 is signed off on both steps.** On a clean checkout of commit dbd8142,
+`make signoff SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS` on the A-step (27 checks passed) and
+on the B-step (28 passed), every own check passed on both layouts, and make ended with status 0
+(`runs/release_1_1.rst`). The lock check had no locked copy to compare in that checkout; run
+alone on the release commit beside one, it passes on both configurations. The run's record is committed in 60eb62a, the release commit. A
+second clean checkout of that commit, whose sign-off compares its figures with the record, has
+not been run yet. `signoff/pending` lists two misses of the project's own floorplan and
+congestion checks, which the sign-off command does not judge.
 
 ## Releases
 
 | Release | Sign-off run | Verdicts | Record |
 |---|---|---|---|
 | 1.0 | `make signoff` on a clean checkout of 47b5e3a; released at 6fa83a8 | `SIGNOFF PASS` on both steps | `runs/signoff_whole_i.rst` |
-| 1.1 (not released) | `make signoff` on a clean checkout of 451e9e5; the B-step's sign-off run again on the same build | A-step `SIGNOFF PASS`; B-step `SIGNOFF FAIL`, one setup path 6.8 ps short (fixed in 9ed88d1, not yet run whole) | `runs/release_1_1.rst` |
+| 1.1 | `make signoff` on a clean checkout of dbd8142; released at 60eb62a | `SIGNOFF PASS` on both steps | `runs/release_1_1.rst` |
 
 Each release rebuilds from its own commit with `make signoff`; a checkout of 6fa83a8 still
-builds release 1.0. The commits after a release's sign-off run change documents and run
-records only.
+builds release 1.0, and one of 60eb62a release 1.1. The commits after a release's sign-off run
+change documents and run records only.
 
 ## Release 1.1
 
 Release 1.1 recovers power and area on both steps and keeps every timing target and margin of
-1.0. It is not signed off yet (see Status). Its changes, each with its run record in `runs/`:
+1.0. Its changes, each with its run record in `runs/`:
 
 - clock gates: 178 gates (`slb_clock_gate`, the wrapper of the kit's ICG cell, test enable on
   `scan_en`) in front of 9,791 of the 15,275 registers, chosen from the power breakdown of 1.0
@@ -61,19 +56,18 @@ Release 1.1 recovers power and area on both steps and keeps every timing target 
   (`views_sdc.rst`), read back by `make views-readback`;
 - the scan_en tree's slew repaired on the routed wires (`scan_en_slew.rst`).
 
-Against 1.0, on the candidate run of 451e9e5 (`runs/release_1_1.rst`): the routed A-step holds
-75,014 cells instead of 92,336 (at most 82,000 asked); power without the SRAMs at TT in the
-workload falls from 41.8 to 23.6 mW on the A-step and from 43.5 to 24.5 mW on the B-step (44%
-less, at least 10% asked); the SLVT share falls from 22.2% and 22.4% to 11.6% and 11.7%; the
-B-step ECO touches 0.22% of instances in two rounds. The constraints, uncertainties, derates and
+Against 1.0, in the release run (`runs/release_1_1.rst`): the routed A-step holds 75,014 cells
+instead of 92,336 (at most 82,000 asked); power without the SRAMs at TT in the workload falls
+from 41.8 to 23.7 mW on the A-step and from 43.5 to 24.6 mW on the B-step (43% less, at least
+10% asked); the SLVT share falls from 22.2% and 22.4% to 11.7% and 11.8%; the B-step ECO touches
+0.25% of instances in one round. The constraints, uncertainties, derates and
 port budgets are those of 1.0, and the flow's margins are the same or wider.
 
 Open in 1.1, and listed in `signoff/pending` or below:
 
-- a whole `make signoff` that ends with both verdicts, and a second clean checkout that repeats
-  them: three runs of 451e9e5 were ended by the machine's load or memory, and the B-step's
-  setup miss on the `scan_in[13]` path is fixed in 9ed88d1 as far as a run of the slack and
-  electrical checks shows (`runs/release_1_1.rst`);
+- a second clean checkout of the release commit that repeats the verdicts and the recorded
+  figures within the record check's 2%: one whole run takes the machine alone for about 3 hours
+  20 minutes, and it has not been run;
 - the outline stays as frozen at RTL freeze (the die-area goal), so the starting utilization
   is 46.3%, under the floorplan check's 48% within 1.5 points (`floorplan_utilization`);
 - the centre channel uses 75.4% of M3 at the first global route, over the project's own bound
@@ -98,17 +92,15 @@ These limits of 1.0 remain: SRAM timing, power and IR drop rest on the kit's typ
 views and on the specification's SRAM powers, so they are estimates, and the GDS holds the SRAMs
 as empty cells; the placer puts the hazard set and the park logic away from the park store
 (design specification, section Floorplan), with timing met; and the slow Liberty views read
-the port slacks up to 27.6 ps (setup) and 30.4 ps (hold) better than the netlist with its SPEF
-(`make views-readback` on the layouts of the 451e9e5 run, B-step; A-step 25.7 and 28.6 ps; 1.0:
+the port slacks up to 27.6 ps (setup) and 30.3 ps (hold) better than the netlist with its SPEF
+(`make views-readback` on the layouts of the release run, B-step; A-step 25.7 and 28.4 ps; 1.0:
 24.5 and 27.3 ps), mostly because the
 views leave the ports' driving cells to the chip (`runs/views_readback.rst`).
 
 ## Targets and results
 
-Figures come from the candidate run of 1.1: `make signoff SIGNOFF_FLAGS=--record` on a clean
-checkout of commit 451e9e5, with the B-step's sign-off run again on the same build folder
-after the first was ended by the out-of-memory killer (`runs/release_1_1.rst`), unless a cell
-names another run. Sign-off figures are the sign-off command's; "own check" figures come from
+Figures come from the release run of 1.1: `make signoff SIGNOFF_FLAGS=--record` on a clean
+checkout of commit dbd8142 (`runs/release_1_1.rst`), unless a cell names another run. Sign-off figures are the sign-off command's; "own check" figures come from
 the project's own scripts in the same run. Paths through the SRAMs rest on their typical-only
 views, and power and IR drop on the SRAM powers that the specification gives, so those figures
 are estimates. The figures of release 1.0 are in `runs/signoff_whole_i.rst` and, beside those
@@ -116,11 +108,11 @@ of 1.1, in `runs/release_1_1.rst`.
 
 | Target | Specification | A-step, 925.9 ps | B-step, 888.8 ps |
 |---|---|---|---|
-| Setup, func, SS / TT / FF | met at every corner | +13.6 / +155.2 / +223.0 ps | **-6.8** / +133.9 / +194.3 ps (9ed88d1, slack check alone: +17.7 / +146.9 / +194.3) |
-| Hold, func, SS / TT / FF | met at SS and FF | +32.5 / +21.2 / +8.9 ps | +32.5 / +20.4 / +8.6 ps |
+| Setup, func, SS / TT / FF | met at every corner | +36.4 / +176.3 / +228.5 ps | +17.7 / +146.9 / +194.3 ps |
+| Hold, func, SS / TT / FF | met at SS and FF | +32.5 / +21.2 / +8.9 ps | +32.6 / +20.3 / +8.9 ps |
 | Setup, shift, SS / TT / FF | met (10 ns) | +4,747.3 / +5,143.4 / +5,370.1 ps | the same |
-| Hold, shift, SS / TT / FF | met | +32.9 / +21.6 / +9.3 ps | +32.9 / +20.8 / +9.0 ps |
-| Clock gate enables, setup at SS, func / shift | met | +61.3 / +9,136.6 ps | +29.5 / +9,141.9 ps |
+| Hold, shift, SS / TT / FF | met | +32.9 / +21.6 / +9.3 ps | +33.0 / +20.7 / +9.3 ps |
+| Clock gate enables, setup at SS, func / shift | met | +61.4 / +9,136.7 ps | +29.5 / +9,141.9 ps |
 | Uncertainty | setup 27 ps, hold 8 ps (1.125 GHz shares) | 28.2 ps and 8.4 ps | 28.2 ps and 8.4 ps |
 | Input budgets, descriptors and pass-through | 355 and 400 ps at 1.125 GHz, same shares at the base | 369.8 and 416.7 ps, met | 355.0 and 400.0 ps, met |
 | Output budgets, decisions and pass-through | 445 and 400 ps at 1.125 GHz | 463.6 and 416.7 ps, met | 445.0 and 400.0 ps, met |
@@ -130,14 +122,14 @@ of 1.1, in `runs/release_1_1.rst`.
 | Data slew and capacitance | Liberty limits | 292.2 of 320 ps, 13.2 of 23.0 fF | 292.2 of 320 ps, 13.2 of 23.0 fF |
 | Static IR drop, VDD / VSS | 3% per rail | 1.50% / 1.92% (worst at the park store) | 1.54% / 1.98% |
 | Power in the workload, TT | recorded | 95.0 mW (1.0: 113.1) | 97.3 mW (1.0: 116.2) |
-| Power without the SRAMs, TT | at least 10% below 1.0 (release 1.1) | 23.6 mW, 43.5% below 41.8 | 24.5 mW, 43.6% below 43.5 |
-| SLVT share | at most 35% of cells (own check); not above 1.0 | 11.6% (1.0: 22.2%) | 11.7% (1.0: 22.4%) |
-| ECO instances touched | at most 4% over all rounds | A-step ECO stage: 0.08% in 1 round | 0.22% in 2 rounds |
+| Power without the SRAMs, TT | at least 10% below 1.0 (release 1.1) | 23.7 mW, 43.4% below 41.8 | 24.6 mW, 43.5% below 43.5 |
+| SLVT share | at most 35% of cells (own check); not above 1.0 | 11.7% (1.0: 22.2%) | 11.8% (1.0: 22.4%) |
+| ECO instances touched | at most 4% over all rounds | A-step ECO stage: 0.08% in 1 round | 0.25% in 1 round |
 | Equivalence | B-step equal to the frozen netlist | proved against the synthesized netlist | proved; frozen check: ports, logic, clock tree, pins, pin order and outline unchanged |
 | DRC, LVS, routing | no class of error beyond a stock block's | 0, pass, 0 opens and shorts | 0, pass, 0 opens and shorts |
 | Signal routing layers | M1 to M7 | nothing above M7 | the same |
 | Outline | about 2.2:1, 48% starting utilization | 412.2 x 187.9 um core (2.19:1) as frozen; 46.3% at the floorplan (pending); die 80,079 um2 | the same outline |
-| Cells | about 50,000 planned; ceiling 100,000; at most 82,000 routed (release 1.1) | 54,706 after synthesis (`PARK_DEPTH` 24); 75,014 routed | 75,015 |
+| Cells | about 50,000 planned; ceiling 100,000; at most 82,000 routed (release 1.1) | 54,706 after synthesis (`PARK_DEPTH` 24); 75,014 routed | 75,017 |
 | SRAM macros | 11 | 8 banks 256x256, 2 maps 256x128, park store 64x28 | the same |
 | Throughput | one descriptor a cycle | 1,000 descriptors per 1,000 cycles (bench run `workload`) | the same at 888.8 ps |
 | Hit-path latency | at most 9 cycles, north pins to south pins | 8 cycles | 8 cycles |
@@ -171,10 +163,10 @@ runs of other checks shared the machine.
 physical-only cells, SPEF and the SDC of each mode and corner), the B-step ECO (`eco`, `eco-final`),
 and runs the whole sign-off command on both configurations side by side
 (`signoff/daetra_slb.toml`, `signoff/daetra_slb_b.toml`) and every own check on both
-layouts. The flow to both GDS files and their views took about 11 minutes on 8 threads, and the
-A-step's sign-off run took 2 hours 47 minutes on 7 cores in the run of 8793e05, beside the
-B-step's; two runs of `make signoff` side by side do not fit in the machine's 47 GB
-(`runs/release_1_1.rst`). A stage runs again only when the content of its scripts,
+layouts. In the release run of dbd8142 the flow to both GDS files and their views took 10.6
+minutes on 8 threads, each sign-off run about 3 hours 5 minutes on 7 cores beside the other,
+and the whole target 3 hours 17 minutes; two runs of `make signoff` side by side do not fit in
+the machine's 47 GB (`runs/release_1_1.rst`). A stage runs again only when the content of its scripts,
 settings or the stage before changes (`build/flow/stamps`). `make views-readback` reads the
 views back into an empty top and static timing (`runs/views_readback.rst`).
 `make model` runs the Murphi protocol models and `make formal-survivors` the proofs that the
