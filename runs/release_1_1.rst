@@ -72,7 +72,10 @@ items). The own checks of the same run::
 
 A second clean checkout of the release commit, run without ``--record`` so that the record check
 compares its figures, has not been run yet; it needs the machine alone for about 3 hours 20
-minutes.
+minutes. Only its flow was run: ``make final eco-final`` at 8 threads on a clean checkout of
+60eb62a gave final DEFs, netlists and SPEFs of both steps byte-equal to the release run's and the
+same B-step ECO record, and GDS files that differ only in the dates of their library and cell
+headers.
 
 The B-step miss of 451e9e5
 --------------------------
