@@ -24,8 +24,21 @@ Two causes were found in the paths.
 The same change was tried on the read-ahead records of the park store (loaded at the tail
 while one is free). The testbench failed it in four runs (``park``, ``full``, ``starve``,
 ``reset``) on the assertion ``a_ring_order``, which checks that the released record is the
-one at the head of the ring, so that change was taken back, and the cause was not found.
-Those gates keep their exact enables and met timing after the tree.
+one at the head of the ring, so that change was taken back. Those gates keep their exact
+enables and met timing after the tree.
+
+The cause was found later by running the bench check (``signoff run --only bench``) on a scratch
+copy of the RTL with that enable and a trace of the read-ahead pointers. Unlike the decision
+FIFO, whose assertion ``a_fifo_overflow`` holds every push to a FIFO with room, the read-ahead
+records accept a park that bypasses the store while all four are full, provided the head is
+released in the same cycle (``ahead_room`` counts that release). The record then goes into the
+entry that the release frees. An enable of "tail entry while fewer than four are held" is low in
+that cycle, so the bypassed record was lost and the ring positions fell out of step; in the
+``park`` run the first such cycle came at 54,995 ns and the assertion fired five cycles later.
+With the enable "tail entry while fewer than four are held or the head is released", the same
+scratch copy passed all 16 bench items. That enable takes ``release_valid`` and with it the
+decision unit's slot test into a gate enable, a path that was not timed, so the RTL of release
+1.1 keeps the exact enables.
 
 With both fixes the tree ended at +5.7 ps of setup and +15.0 ps of hold, with no failing
 end, 9 levels on ``clk`` and 341 to 361 ps of insertion at SS (layout tool, placement

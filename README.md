@@ -83,8 +83,10 @@ Open in 1.1, and listed in `signoff/pending` or below:
 - the hand-off constraints name, for each port budget, the register that it counts from, with
   that register's arrival in a comment, rather than a bare number: bare numbers timed outputs
   up to 33.8 ps away from the project's constraints (`views_sdc.rst`);
-- the read-ahead records of the park store keep their exact gate enables: a wider enable failed
-  the testbench's ring-order assertion, and its cause was not found (`clock_gating.rst`);
+- the read-ahead records of the park store keep their exact gate enables. A wider enable failed
+  the testbench's ring-order assertion because a full read-ahead FIFO takes a bypassed park in
+  the cycle that releases its head; a corrected enable passed the bench on a scratch copy and
+  is not in the RTL, since its timing was not tried (`clock_gating.rst`);
 - synthesis gives 54,706 cells at `PARK_DEPTH` 24, 23% under the planned 71,000, because the
   gates removed the registers' hold multiplexers; no function was cut.
 
