@@ -328,10 +328,11 @@ ci-flow: synth floorplan place equivalence early check-floorplan check-floorplan
 # reference model, test cases and protocol models
 PYTHON ?= python3
 
-# proofs that the surviving mutants are equivalent to the design, run outside CI
+# proofs that the surviving mutants are equivalent to the design, run outside CI; the runs of
+# tb/formal, with each clock gate modelled as the enable of its registers
 .PHONY: formal-survivors
 formal-survivors:
-	$(PYTHON) tb/formal/prove.py
+	$(PYTHON) scripts/prove_survivors.py
 
 .PHONY: cases cases-check model-test model bench-signoff ci
 

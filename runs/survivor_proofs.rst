@@ -1,0 +1,88 @@
+Survivor proofs on the gated RTL
+================================
+
+The proofs in ``tb/formal`` show that the mutants which survived the testbench in release 1.0
+are equivalent to the design. They are locked with the testbench, and on the RTL of release 1.1
+they stopped at elaboration, so ``make formal-survivors`` failed. Three changes of 1.1 were the
+cause:
+
+- ``boxes.sv`` cuts out ``slb_control`` with the port list of 1.0, and the RTL's module now has
+  ``scan_en`` for its clock gates;
+- the cookie proof's harness connects the flow hash, cookie and decision units by name, and
+  1.1 gave them ``scan_en`` and ``s2_read_onehot`` (the bank read decode registered in S2);
+- the file lists do not name ``slb_clock_gate``. Adding the wrapper alone would not be enough,
+  because the wrapper holds the kit's ICG cell and the proofs' single-clock model steps every
+  register in every cycle, whatever clock net it is on.
+
+``scripts/prove_survivors.py`` now runs the same six proofs, from the run list of
+``tb/formal/prove.py`` and the locked ``.sby`` files, in two steps. The front end reads the
+files as each proof lists them, with the wrapper as a black box, flattens the design and writes
+it as JSON. Each register whose clock comes from a gate is then clocked from the gate's own
+clock input, with the gate's ``enable`` or ``test_enable`` as its clock enable (ANDed with any
+enable that it already had), and the gates are removed. This is the ICG cell's behaviour at a
+rising edge, since its latch holds the enable while the clock is high. The script stops if a
+gate output reaches anything but a register's clock pin, if a register takes its falling edge,
+or if a gate clocks no register. The proof then reads the JSON and runs the locked script from
+the line after ``flatten``. The build copy of ``boxes.sv`` takes the ``slb_control`` port list
+from the RTL, and the build copy of the cookie harness declares the two new nets, with
+``scan_en`` held low, so the cookie proof covers the functional mode. The credit proof keeps
+``scan_en`` as a free input in every cycle, as in 1.0.
+
+Results
+-------
+
+From ``python3 scripts/prove_survivors.py`` (the command of ``make formal-survivors``) on the
+working tree of the commit that added it, at low priority beside the repeat of the 1.1 release
+run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Registers moved to enables
+     - Result
+     - Expected
+   * - ``credit.sby original``
+     - 856 (166 gates)
+     - PASS, k-induction, 1 min 43 s
+     - PASS
+   * - ``credit.sby hazard_entry``
+     - 856
+     - PASS, 2 min 1 s
+     - PASS
+   * - ``credit.sby install_slot``
+     - 856
+     - PASS, 1 min 42 s
+     - PASS
+   * - ``credit.sby loose_credit``
+     - 856
+     - UNKNOWN, induction fails
+     - not PASS
+   * - ``cookie.sby cookie_check``
+     - 422 (38 gates, both slices)
+     - PASS, k-induction, 1 s
+     - PASS
+   * - ``cookie.sby cookie_window``
+     - 422
+     - FAIL, base case
+     - FAIL
+
+The two runs that must not pass (credit limits two entries looser, and the cookie's window test
+dropped) fail, so the proofs still see a bad design on the gated RTL.
+
+What the proofs cover in 1.1
+----------------------------
+
+The sign-off command's mutant check of the release run leaves 5 survivors. Two of them carry the
+descriptions of 1.0 survivors that these proofs settle: 25 (``issue`` stuck at 0 in ``~issue``,
+into ``s1_check``), which ``cookie_check`` covers, and 90 (``~kept[i]`` stuck at 0 in
+``eligible``), which ``install_slot`` covers for queue slot 15. The check's report names the
+expression but not the slot of mutant 90, so that the proof covers exactly that mutant rests on
+1.0's draw, which named slot 15 under the same number. The other three have no proof:
+
+- 19, bit 28 of an event counter (``count_hold``) stuck at 0: the bench never counts past
+  2^28 events, and the counter is visible over APB, so the mutant is not equivalent;
+- 28, ``older[i][j] | free_onehot[j]`` stuck at 1 in the install queue's age matrix;
+- 99, ``candidate[13] & capture`` stuck at 0 in the queue's word enables.
+
+The testbench is locked, so none of the three has a new test.

@@ -33,7 +33,7 @@ congestion checks, which the sign-off command does not judge.
 
 Each release rebuilds from its own commit with `make signoff`; a checkout of 6fa83a8 still
 builds release 1.0, and one of 60eb62a release 1.1. The commits after a release's sign-off run
-change documents and run records only.
+change no RTL, constraint or flow script.
 
 ## Release 1.1
 
@@ -73,9 +73,10 @@ Open in 1.1, and listed in `signoff/pending` or below:
 - the centre channel uses 75.4% of M3 at the first global route, over the project's own bound
   of 70% (`congestion_channel_2`); the route has no overflow and DRC passes;
 - the sign-off command's mutant check scores 90% and 90% in control logic, with 5 survivors
-  (1.0: 93.3% and 95%). The testbench is locked, so no test was added, and the proofs of the 1.0
-  survivors (`make formal-survivors`) no longer elaborate, because their file lists, locked with
-  the testbench, lack the clock gate wrapper;
+  (1.0: 93.3% and 95%). The testbench is locked, so no test was added. Two survivors carry the
+  descriptions of 1.0 survivors whose proofs (`make formal-survivors`) pass again on the gated
+  RTL, with each gate modelled as the enable of its registers; three have no proof
+  (`runs/survivor_proofs.rst`);
 - 5,106 hold cells remain (1.0: 3,802). The trace of every chain (`hold_trace.rst`) puts 859
   chains on the descriptor and pass-through inputs, whose minimum input delay is 0, 439 on SRAM
   write data, and 1,509 on scan and register paths; 761 chains have more than the repair margin
@@ -172,8 +173,9 @@ the machine's 47 GB (`runs/release_1_1.rst`). A stage runs again only when the c
 settings or the stage before changes (`build/flow/stamps`). `make views-readback` reads the
 views back into an empty top and static timing (`runs/views_readback.rst`).
 `make model` runs the Murphi protocol models and `make formal-survivors` the proofs that the
-surviving mutants of release 1.0 are equivalent to the design, both outside CI; those proofs no
-longer elaborate on the RTL of 1.1 (see Release 1.1). `make cases` regenerates the test cases.
+surviving mutants of release 1.0 are equivalent to the design, both outside CI; on the RTL of
+1.1 the proofs run with each clock gate modelled as the enable of its registers
+(`runs/survivor_proofs.rst`). `make cases` regenerates the test cases.
 `scripts/power_breakdown.py` splits the sign-off run's power by kind and unit
 (`runs/power_breakdown.rst`), and `make hold-trace` traces every hold chain of the routed A-step
 to its endpoint and clock skew (`runs/hold_trace.rst`).
