@@ -82,7 +82,14 @@ expression but not the slot of mutant 90, so that the proof covers exactly that 
 
 - 19, bit 28 of an event counter (``count_hold``) stuck at 0: the bench never counts past
   2^28 events, and the counter is visible over APB, so the mutant is not equivalent;
-- 28, ``older[i][j] | free_onehot[j]`` stuck at 1 in the install queue's age matrix;
-- 99, ``candidate[13] & capture`` stuck at 0 in the queue's word enables.
+- 28, ``older[i][j] | free_onehot[j]`` stuck at 1 in the install queue's age matrix. The
+  report does not name the slots. With slot 14 or 15 as ``i`` the mutant is equivalent, since
+  the credit proof shows that those slots are never loaded. With a lower ``i`` the held slot
+  marks a slot loaded before it as younger, so two eligible slots of one channel can each wait
+  for the other and the channel stops draining (reasoned from the RTL, not run);
+- 99, ``candidate[13] & capture`` stuck at 0 in the queue's word enables, so slot 13 never
+  loads its word. Slot 13 is taken only while 13 other slots are held, which the credit bound
+  allows, so the mutant is not equivalent (reasoned from the RTL); the bench does not hold 14 slots in a way that reaches
+  an output.
 
 The testbench is locked, so none of the three has a new test.
