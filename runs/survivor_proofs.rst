@@ -89,7 +89,7 @@ expression but not the slot of mutant 90, so that the proof covers exactly that 
   for the other and the channel stops draining (reasoned from the RTL, not run);
 - 99, ``candidate[13] & capture`` stuck at 0 in the queue's word enables, so slot 13 never
   loads its word. Slot 13 is taken only while 13 other slots are held, which the credit bound
-  allows, so the mutant is not equivalent (reasoned from the RTL); the bench does not hold 14 slots in a way that reaches
-  an output.
+  allows, so the mutant is not equivalent (reasoned from the RTL); the bench does not hold 14
+  slots in a way that reaches an output.
 
 The testbench is locked, so none of the three has a new test.
