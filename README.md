@@ -189,7 +189,8 @@ The project needs the `signoff` command, which is the project's sign-off: only i
 `SIGNOFF PASS` signs the design off. The implementation tools, their versions and the
 step that each runs are in `tools/README.rst`. Simulation of the testbench uses
 Verilator; the reference model needs Python 3 with pytest; the protocol models need the
-Debian package `rumur`.
+Debian package `rumur`, and the survivor proofs Yosys with its slang frontend, SymbiYosys and
+z3.
 
 The block is flat, so there is no timing across levels to check.
 
