@@ -209,6 +209,15 @@ estimate.
      - 0
      - 0 (DRC and LVS pass)
      - A-step 75,014 cells
+   * - ``make signoff`` on a second clean checkout of 60eb62a, alone on the machine: the
+       repeat of the release run (``release_1_1.rst``)
+     - A-step and B-step SIGNOFF PASS, record check 27 of 27 on each; own checks pass
+     - sign-off: A +36.4, B +17.7 (func, SS)
+     - 0
+     - A +8.9, B +8.9 (func, FF)
+     - 0
+     - 0 (DRC and LVS pass)
+     - A-step 75,014 cells
 
 Area is the layout tool's design area (standard cells and macros, without fill). The route runs
 are recorded in ``route_pin_edges.rst``, the port buffers and scan-clock constraints in

@@ -40,6 +40,11 @@ committed in 60eb62a, the release commit. The runs on the way:
      - ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout, alone on the machine
      - A-step ``SIGNOFF PASS`` (27 passed), B-step ``SIGNOFF PASS`` (28 passed), every own check
        passed on both layouts; make ended with status 0. This is the release run.
+   * - 60eb62a
+     - ``make signoff`` on a clean checkout, alone on the machine
+     - A-step ``SIGNOFF PASS`` (28 passed), B-step ``SIGNOFF PASS`` (29 passed), the record
+       check of each comparing 27 figures with the release record; every own check passed on
+       both layouts; make ended with status 0. This is the repeat of the release run.
 
 The final DEF of both steps was byte-equal in the three checkouts of 451e9e5, and equal to the
 development build of the same scripts at 8 threads; the final DEFs of the release run are
@@ -70,11 +75,28 @@ items). The own checks of the same run::
    slvt_share: pass; SLVT share 11.8% of 75006 cells (limit 35%)
    port_skew: pass; largest distance from the mean -18.4 ps (core_clk at slow in func), limit 30 ps
 
-A second clean checkout of the release commit, run without ``--record`` so that the record check
-compares its figures, has not been run yet; it needs the machine alone for about 3 hours 20
-minutes. Only its flow was run: ``make final eco-final`` at 8 threads on a clean checkout of
-60eb62a gave final DEFs, netlists and SPEFs of both steps byte-equal to the release run's and the
-same B-step ECO record, and GDS files that differ only in the dates of their library and cell
+The repeat
+----------
+
+``make signoff`` without ``--record`` on a second clean checkout of the release commit 60eb62a,
+alone on the machine, gave the same verdicts, and its record check compared 27 figures of each
+step with ``signoff.csv`` within 2%::
+
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS daetra_slb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS daetra_slb_b: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The final DEFs, netlists and the A-step SPEF equal the release run's byte for byte, and every
+figure of the two reports that the tables of this record quote (93 items of the A-step, 98 of
+the B-step: slacks with their paths, IR drop, clock and electrical items, power, goals) is the
+same to the last digit. The own checks printed the same lines as in the release run, and make
+ended with status 0. The flow took 10.3 minutes on 8 threads, the sign-off runs 3 hours 4
+minutes (A-step) and 3 hours 0 minutes (B-step), and the whole target 3 hours 16 minutes. The
+lock check does not apply in that checkout, as above; ``signoff run --only lock`` on the commit
+that records the repeat, beside the locked copy, passes on both configurations. An earlier
+``make final eco-final`` at 8 threads on a clean checkout of 60eb62a had given the same layouts,
+with GDS files that differ from the release run's only in the dates of their library and cell
 headers.
 
 The B-step miss of 451e9e5
@@ -381,14 +403,13 @@ Power in the workload with the SRAMs at the specification's powers is 95.0 mW on
 What is still open
 ------------------
 
-- The repeat of the release run on a second clean checkout of the release commit, without
-  ``--record``, so that the record check compares its figures within 2%. It needs the machine to
-  itself for about 3 hours 20 minutes and has not been run.
 - The outline stays as frozen, so the starting utilization is 46.3% (``signoff/pending``,
   ``floorplan_utilization``).
 - The centre channel uses 75.4% of M3 at the first global route, over the own bound of 70%
   (``signoff/pending``, ``congestion_channel_2``); there is no overflow, and DRC passes.
-- The mutant check scores 90% and 90% in control logic (1.0: 93.3% and 95%), with 5 survivors.
+- The mutant check scores 90% and 90% in control logic (1.0: 93.3% and 95%), with 5 survivors;
+  two carry the descriptions of 1.0 survivors that the proofs of ``make formal-survivors``
+  settle, and three have no proof and no test (``survivor_proofs.rst``).
 - 761 of the 2,853 hold chains have more than the repair margin without their delay
   (``hold_trace.rst``, traced on the layout of 451e9e5, whose placement and wires the release
   layout keeps, with other threshold choices); no step removes them.

@@ -19,17 +19,18 @@ commit dbd8142), with routing left off; `make final` also draws the routing dens
 `make signoff SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS` on the A-step (27 checks passed) and
 on the B-step (28 passed), every own check passed on both layouts, and make ended with status 0
 (`runs/release_1_1.rst`). The lock check had no locked copy to compare in that checkout; run
-alone on the release commit beside one, it passes on both configurations. The run's record is committed in 60eb62a, the release commit. A
-second clean checkout of that commit, whose sign-off compares its figures with the record, has
-not been run yet. `signoff/pending` lists two misses of the project's own floorplan and
-congestion checks, which the sign-off command does not judge.
+alone on the release commit beside one, it passes on both configurations. The run's record is
+committed in 60eb62a, the release commit. `make signoff` on a second clean checkout of that
+commit gave the same verdicts, its record check compared 27 figures of each step within 2%, and
+the layouts and every quoted figure came out the same. `signoff/pending` lists two misses of the
+project's own floorplan and congestion checks, which the sign-off command does not judge.
 
 ## Releases
 
 | Release | Sign-off run | Verdicts | Record |
 |---|---|---|---|
 | 1.0 | `make signoff` on a clean checkout of 47b5e3a; released at 6fa83a8 | `SIGNOFF PASS` on both steps | `runs/signoff_whole_i.rst` |
-| 1.1 | `make signoff` on a clean checkout of dbd8142; released at 60eb62a | `SIGNOFF PASS` on both steps | `runs/release_1_1.rst` |
+| 1.1 | `make signoff` on a clean checkout of dbd8142; released at 60eb62a, repeated on a clean checkout of 60eb62a | `SIGNOFF PASS` on both steps, record check passed in the repeat | `runs/release_1_1.rst` |
 
 Each release rebuilds from its own commit with `make signoff`; a checkout of 6fa83a8 still
 builds release 1.0, and one of 60eb62a release 1.1. The commits after a release's sign-off run
@@ -65,9 +66,6 @@ port budgets are those of 1.0, and the flow's margins are the same or wider.
 
 Open in 1.1, and listed in `signoff/pending` or below:
 
-- a second clean checkout of the release commit that repeats the verdicts and the recorded
-  figures within the record check's 2%: one whole run takes the machine alone for about 3 hours
-  20 minutes, and it has not been run;
 - the outline stays as frozen at RTL freeze (the die-area goal), so the starting utilization
   is 46.3%, under the floorplan check's 48% within 1.5 points (`floorplan_utilization`);
 - the centre channel uses 75.4% of M3 at the first global route, over the project's own bound
