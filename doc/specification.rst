@@ -279,17 +279,41 @@ and are decided in the south band, whose decisions leave on the south edge. The
 pass-through enters on the west edge and leaves on the east edge.
 
 The outline is derived from the netlist by ``flow/floorplan.py``. With 25,241 um2 of
-macros, 11,706 um2 of cells (scan flops counted) and the tap cells, 48% utilization at
-2.2:1 gives a core of 412.2 x 187.9 um inside a 2.16 um margin. The ten tall macros fill
-one row flush with the west and east core edges, map 0, banks 0 to 7 and map 1 from west
-to east. They face each other in pairs (MY on the west, R0 on the east) across five pin
-channels, so that every macro's pins, on its left edge, face into a channel: address and
-controls at the top, write data in the middle and read data at the bottom. The row
-leaves 412.2 - 299.4 - 4 x 2.0 = 104.8 um for the channels, 20.95 um each; the plan's
-16 um was the figure for 52,500 cells. The pinless edges of neighbouring pairs meet with
-2 um between them under a placement blockage, and the macros have a 1.08 um halo. The
-row spans y = 54.0 to 138.0 um, which leaves a south band of 51.8 um and a north band of
-52.1 um. The park store macro sits in the south band under the centre channel.
+macros, 10,423 um2 of cells (the synthesized netlist of release 1.1 with scan flops counted)
+and about 7,000 tap cells, 48% utilization with a die of 2.2:1 inside a 2.16 um margin gives a
+core of 408.024 x 183.060 um and a die of 412.344 x 187.380 um (77,265 um2). That core is
+recorded in the generator, and the generator stops when the recorded core no longer gives the
+netlist 48% within a quarter of a point, so that a later change of the netlist is noticed
+rather than absorbed into a new outline.
+
+The ten tall macros fill one row flush with the west and east core edges, map 0, banks 0 to
+7 and map 1 from west to east. They face each other in pairs (MY on the west, R0 on the east)
+across five pin channels, so that every macro's pins, on its left edge, face into a channel:
+address and controls at the top, write data in the middle and read data at the bottom. The
+pinless edges of neighbouring pairs meet with 2 um between them under a placement blockage,
+and the macros have a 1.08 um halo. The row leaves 408.0 - 307.4 = 100.6 um for the channels.
+
+The channels are sized by their demand. At the first global route of release 1.1, with five
+channels of 20.95 um, the busiest vertical layer of each channel used 22.7%, 34.3%, 75.4%,
+45.6% and 25.1% of its tracks from west to east. The end channels serve one map and one bank,
+while the centre channel also carries wires between the two bands near the middle of the
+block. Each channel is given at least the plan's 16 um and enough width for that demand at
+60% use, and the rest of the row is shared in proportion to demand, which gives 17.06, 17.71,
+30.35, 18.25 and 17.17 um. The routed layout of release 1.1 shows that the centre channel's use
+came mostly from cells placed in it: the placer had filled it to 41% with compare, table and
+write queue cells from the middle of the south band, whose own wires then took the tracks
+(``scripts/channel_demand.py`` counts the wires across each channel by kind). Every second
+pair of placement rows in each channel is therefore blocked, which halves the cell density
+that the placer's target allows there (``flow/taps.tcl``). The legalizer treats a partial
+blockage as a full one and empties the channels, which broke the park loop by 199 ps, so
+whole rows are blocked instead.
+
+The bands share the 99.1 um of height that the row leaves in proportion to their horizontal
+track demand at the same route (M2, M4 and M6, north 51.8%), which gives a south band of
+47.5 um and a north band of 51.5 um. The north band holds more cells (6,584 against 4,491 um2
+in release 1.1), but the cell density of both bands is under a third, so routing sets their
+heights. The row spans y = 49.68 to 133.68 um. The park store macro sits in the south band
+under the centre channel.
 
 Apart from the two pass-through stages, which are fenced over bank 2 and bank 5 (see
 ``flow/passthrough.tcl``), the units are placed by the timing-driven placer with no region.
@@ -543,8 +567,9 @@ at SS with LVT cells.
 Release 1.1 puts the registers that load on a shared enable behind clock gates (see `Clock
 gating`_), which removes their hold multiplexers: synthesis then gives 54,655 cells at
 ``PARK_DEPTH`` 24, 23% under the planned 71,000, with the same function and the same 15,275
-registers. The outline stays as frozen at RTL freeze, so the starting utilization falls from
-48% to 46.3%.
+registers. Release 1.1 kept the outline frozen at RTL freeze, at 46.3% starting utilization.
+Release 1.2 derives the outline again from the gated netlist at 48% (see `Floorplan`_), which
+shrinks the die from 80,079 to 77,265 um2.
 
 Timing ECO
 ----------

@@ -10,15 +10,30 @@ SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.270
 
 UTILIZATION = 0.48
+UTILIZATION_TOLERANCE = 0.0025
 ASPECT = 2.2
 MIN_CHANNEL = 16.0
 PAIR_GAP = 2.0
 DIE_MARGIN = 2.16
 HALO = 1.08
 TAP_DISTANCE = 25.0
+TAP_MASTER = "TAPCELL_ASAP7_75t_L"
 PARK_DROP = 18.9
-CORE_WIDTH = 412.236
-CORE_HEIGHT = 187.920
+
+# outline recorded in the specification (section Floorplan) for the netlist of release 1.2
+CORE_WIDTH = 408.024
+CORE_HEIGHT = 183.060
+
+# vertical track demand of each pin channel, west to east, in um of channel width: the busiest
+# vertical layer's use at the first global route of release 1.1 (20.952 um channels) times that
+# width. The end channels serve a map and a bank; the centre one also carries the traffic between
+# the bands.
+CHANNEL_DEMAND = [20.952 * use for use in (0.227, 0.343, 0.754, 0.456, 0.251)]
+CHANNEL_USE = 0.60
+
+# the bands share the height left by the macro row in proportion to their horizontal track demand
+# at that route (M2, M4 and M6 usage, north 1,117,189 against south 1,037,974)
+NORTH_SHARE = 1117189 / (1117189 + 1037974)
 
 # scan flops replace these after the floorplan, so the core is sized for the scan twins
 SCAN_TWINS = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
@@ -129,11 +144,56 @@ def main():
     macro_area = sum(sizes[master][0] * sizes[master][1] for _, master in macros)
     park_width, park_height = sizes[park[1]]
 
-    # The outline was frozen at RTL freeze, where the netlist's cells at 48% utilization and 2.2:1
-    # gave this core. Logic removed later leaves the outline as it is, and the channels take what the
-    # macro row leaves of its width.
     row_macros = sum(sizes[row[role][1]][0] for role in order) + (len(order) // 2 - 1) * PAIR_GAP
-    channel = max(MIN_CHANNEL, snap_down((CORE_WIDTH - row_macros) / (len(order) // 2), 2 * SITE_WIDTH))
+    row_height = max(sizes[row[role][1]][1] for role in order)
+    tap_area = sizes[TAP_MASTER][0] * sizes[TAP_MASTER][1]
+
+    # endcaps at both ends of every row segment, and taps in a checkerboard across the bands
+    def taps(width, height):
+        band_rows = (height - row_height) / ROW_HEIGHT
+        return band_rows * (2 + width / (2 * TAP_DISTANCE)) + row_height / ROW_HEIGHT * 2 * len(CHANNEL_DEMAND)
+
+    # core of this area whose die, with its margin, has the aspect target
+    def outline(area):
+        slack = (ASPECT - 1) * 2 * DIE_MARGIN
+        height = (-slack + math.sqrt(slack * slack + 4 * ASPECT * area)) / (2 * ASPECT)
+        return ASPECT * height + slack, height
+
+    # channel widths by demand: each at least the plan's minimum and its demand at the use target,
+    # and what the outline leaves over shared in proportion to demand
+    def channel_widths(core_width):
+        total = core_width - row_macros
+        widths = [max(MIN_CHANNEL, demand / CHANNEL_USE) for demand in CHANNEL_DEMAND]
+        surplus = total - sum(widths)
+        if surplus < 0:
+            sys.exit(f"floorplan: a core {core_width:.3f} um wide leaves {total:.3f} um for channels that need {sum(widths):.3f}")
+        widths = [snap_down(width + surplus * demand / sum(CHANNEL_DEMAND), 2 * SITE_WIDTH)
+                  for width, demand in zip(widths, CHANNEL_DEMAND)]
+        centre = len(widths) // 2
+        widths[centre] = snap_down(total - sum(widths) + widths[centre], SITE_WIDTH)
+        return widths
+
+    # the outline of this netlist at the utilization target
+    width, height = outline((cell_area + macro_area) / UTILIZATION)
+    for _ in range(4):
+        width, height = outline((cell_area + macro_area + taps(width, height) * tap_area) / UTILIZATION)
+    derived_width = snap_up(row_macros + sum(channel_widths(width)), SITE_WIDTH)
+    derived_height = round(height / ROW_HEIGHT) * ROW_HEIGHT
+    print(f"floorplan: this netlist at {UTILIZATION * 100:.0f}% and {ASPECT}:1 gives a core of "
+          f"{derived_width:.3f} x {derived_height:.3f} um")
+
+    # The outline is recorded, so that a later netlist change is noticed here rather than absorbed
+    # into a new outline. The run stops when the recorded core no longer gives this netlist the
+    # target utilization.
+    if not CORE_WIDTH or not CORE_HEIGHT:
+        sys.exit("floorplan: no outline is recorded")
+    core_width, core_height = CORE_WIDTH, CORE_HEIGHT
+    recorded = (cell_area + macro_area + taps(core_width, core_height) * tap_area) / (core_width * core_height)
+    if abs(recorded - UTILIZATION) > UTILIZATION_TOLERANCE:
+        sys.exit(f"floorplan: the recorded core {core_width:.3f} x {core_height:.3f} um gives this netlist "
+                 f"{recorded * 100:.2f}% utilization, off the target {UTILIZATION * 100:.0f}% by more than "
+                 f"{UTILIZATION_TOLERANCE * 100:.2f} points; derive the outline again")
+    channels_wide = channel_widths(core_width)
 
     # the west macro of each pair is mirrored, so that both have their pins on the channel between them
     places = []
@@ -146,20 +206,13 @@ def main():
                        "height": height, "orient": orientation})
         x += width
         if index % 2 == 0:
-            x += channel
+            x += channels_wide[index // 2]
         elif index < len(order) - 1:
             x += PAIR_GAP
-    row_width = x
-    core_width = snap_up(row_width, SITE_WIDTH)
-    row_height = max(place["height"] for place in places)
+    if x > core_width + 1e-6:
+        sys.exit(f"floorplan: the macro row is {x:.3f} um wide, over the core's {core_width:.3f}")
 
-    core_height = CORE_HEIGHT
-    if abs(core_width - CORE_WIDTH) > SITE_WIDTH / 2:
-        sys.exit(f"floorplan: macro row and channels give a core {core_width:.3f} um wide, not the frozen {CORE_WIDTH:.3f}")
-    if core_height < row_height + 2 * 20.0:
-        sys.exit(f"floorplan: core height {core_height:.2f} leaves no bands around the macro row")
-
-    south_band = snap_down((core_height - row_height) / 2, ROW_HEIGHT)
+    south_band = snap_down((core_height - row_height) * (1 - NORTH_SHARE), ROW_HEIGHT)
     origin = DIE_MARGIN
     die = [0.0, 0.0, core_width + 2 * DIE_MARGIN, core_height + 2 * DIE_MARGIN]
     core = [origin, origin, origin + core_width, origin + core_height]
@@ -197,7 +250,7 @@ def main():
     plan = {
         "die": die, "core": core, "site_width": SITE_WIDTH, "row_height": ROW_HEIGHT,
         "utilization_target": UTILIZATION, "cell_area": round(cell_area, 3),
-        "macro_area": round(macro_area, 3), "channel_width": channel, "aspect_target": ASPECT, "pair_gap": PAIR_GAP,
+        "macro_area": round(macro_area, 3), "channel_widths": channels_wide, "aspect_target": ASPECT, "pair_gap": PAIR_GAP,
         "halo": HALO, "tap_distance": TAP_DISTANCE, "macros": places, "channels": channels,
         "gap_blockages": gaps, "pin_regions": pin_regions,
     }
@@ -229,10 +282,11 @@ def main():
             out.write(f"  {{{pattern} {region}}}\n")
         out.write("}\n")
 
-    utilization = (cell_area + macro_area) / (core_width * core_height)
-    print(f"floorplan: core {core_width:.3f} x {core_height:.3f} um ({core_width / core_height:.2f}:1), "
-          f"channels {channel:.3f} um, "
-          f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, {utilization * 100:.1f}% before taps")
+    print(f"floorplan: core {core_width:.3f} x {core_height:.3f} um, die {die[2]:.3f} x {die[3]:.3f} um "
+          f"({die[2] / die[3]:.3f}:1, {die[2] * die[3]:.0f} um2), channels "
+          f"{' '.join(f'{width:.3f}' for width in channels_wide)} um, bands {south_band:.2f} and "
+          f"{core_height - south_band - row_height:.2f} um, cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
+          f"{recorded * 100:.2f}% with the estimated taps")
 
 
 if __name__ == "__main__":

@@ -7,9 +7,9 @@ import sys
 from pathlib import Path
 
 UTILIZATION = 48.0
-UTILIZATION_TOLERANCE = 1.5
+UTILIZATION_TOLERANCE = 0.5
 OUTLINE_RATIO = 2.2
-OUTLINE_TOLERANCE = 0.25
+OUTLINE_TOLERANCE = 0.1
 ROW_ORDER = ["u_map.u_store0."] + [f"u_table.g_bank[{k}]." for k in range(8)] + ["u_map.u_store1."]
 MIN_CHANNEL = 16.0
 PAIR_GAP = 2.0
@@ -145,9 +145,9 @@ def check_utilization(floorplan, plan, sizes, classes, failures):
         width, height = sizes[component["master"]]
         used += width * height
     utilization = 100.0 * used / core_area
-    print(f"utilization at the floorplan: {utilization:.1f}% of {core_area:.0f} um2 (cells, taps and macros)")
+    print(f"utilization at the floorplan: {utilization:.2f}% of {core_area:.0f} um2 (cells, taps and macros)")
     if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        failures.add(f"utilization {utilization:.1f}% is not within {UTILIZATION_TOLERANCE} of {UTILIZATION}%")
+        failures.add(f"utilization {utilization:.2f}% is not within {UTILIZATION_TOLERANCE} of {UTILIZATION}%")
     failures.item = "outline"
     die = [value / scale for value in floorplan["die"]]
     ratio = (die[2] - die[0]) / (die[3] - die[1])
@@ -203,11 +203,12 @@ def check_macros(design, plan, sizes, classes, failures):
             failures.add(f"macro {name} is {orientation}, its pins must face the channel ({wanted})")
         if index + 1 < len(row):
             space = (boxes[row[index + 1]][0] - boxes[name][2]) / scale
-            wanted_space = plan["channel_width"] if index % 2 == 0 else PAIR_GAP
+            wanted_space = plan["channel_widths"][index // 2] if index % 2 == 0 else PAIR_GAP
             if abs(space - wanted_space) > 0.01:
                 failures.add(f"{space:.3f} um between {name} and {row[index + 1]}, planned {wanted_space}")
-    if plan["channel_width"] < MIN_CHANNEL:
-        failures.add(f"pin channels of {plan['channel_width']:.3f} um are under {MIN_CHANNEL} um")
+    for index, width in enumerate(plan["channel_widths"]):
+        if width < MIN_CHANNEL:
+            failures.add(f"pin channel {index} is {width:.3f} um wide, under {MIN_CHANNEL} um")
     if abs(boxes[row[0]][0] - core[0]) > 0.06 * scale or abs(core[2] - boxes[row[-1]][2]) > 0.06 * scale:
         failures.add("the macro row is not flush with the west and east core edges")
     return boxes
