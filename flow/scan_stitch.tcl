@@ -1,5 +1,6 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 
 # clock port behind a net
 proc clock_root {net} {
@@ -89,6 +90,7 @@ set chain_plan [list clk 15 0 pclk 1 15]
 
 set stitched 0
 set tie_nets {}
+set port_places [dict create]
 foreach {domain count first} $chain_plan {
   set flops [lsort -integer -index 1 [dict get $domains $domain]]
   if {[llength $flops] < $count} { fail "$domain has [llength $flops] scan flops for $count chains" }
@@ -192,6 +194,8 @@ foreach {domain count first} $chain_plan {
     }
     lappend tie_nets $tie_net
     incr stitched [llength $order]
+    dict set port_places "scan_in\[$index\]" [lindex [inst_center [lindex $order 0]] 0]
+    dict set port_places "scan_out\[$index\]" [lindex [inst_center [lindex $order end]] 0]
   }
 }
 
@@ -203,6 +207,38 @@ foreach net [lsort -unique $tie_nets] {
     if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} { odb::dbInst_destroy [$iterm getInst] }
   }
   odb::dbNet_destroy $net
+}
+
+# The scan ports move onto the south edge below the first and last flop of their chain, because
+# the pin placer saw them unconnected and put the inputs in the corners, from where scan_in[13]
+# drove 360 um to its chain. Each takes the free M5 track nearest its chain end.
+set track_offset 12
+set track_pitch 48
+set pin_spacing [expr {4 * $track_pitch}]
+set die [$block getDieArea]
+set taken {}
+foreach bterm [$block getBTerms] {
+  if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} continue
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    if {[$box yMin] <= [$die yMin]} { lappend taken [expr {([$box xMin] + [$box xMax]) / 2}] }
+  }
+}
+dict for {port wanted} $port_places {
+  set track [expr {round(($wanted - $track_offset) / double($track_pitch))}]
+  for {set step 0} {$step < 2000} {incr step} {
+    set x [expr {$track_offset + ($track + ($step % 2 ? ($step + 1) / 2 : -$step / 2)) * $track_pitch}]
+    if {$x < [$die xMin] + 4000 || $x > [$die xMax] - 4000} continue
+    set free 1
+    foreach other $taken {
+      if {abs($other - $x) < $pin_spacing} { set free 0; break }
+    }
+    if {$free} break
+  }
+  if {!$free} { fail "no free track on the south edge for $port" }
+  lappend taken $x
+  place_pin -pin_name $port -layer M5 -location [list [expr {$x / double($dbu)}] 0.042] -pin_size {0.024 0.084}
+  puts [format "scan port %s at x %.3f um, chain end at %.3f um" $port [expr {$x / double($dbu)}] [expr {$wanted / double($dbu)}]]
 }
 
 global_connect
