@@ -6,7 +6,8 @@ no part in it and who worked concrete cases through it. Each row gives the faili
 that was shown, its severity, the fix taken into the specification, and the test or run
 that covers it. Rows P1 to P6 come from a second reading of the plan. Rows S1 and up were
 found while the specification was written. Row C1 covers the clock gates added after RTL
-freeze, and was found while they were designed.
+freeze, and was found while they were designed. Row F1 covers the outline of release 1.2, derived
+again from the gated netlist, and was found while that floorplan was built.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +163,19 @@ freeze, and was found while they were designed.
        includes that reset.
      - every bench run on the gated RTL; reset simulation and scan shift of the placed
        netlist (own checks); timing of the gate enables after the clock tree
+   * - F1
+     - The outline of the gated netlist at 48% is 3.5% smaller, and its channels were first
+       sized by the track demand of release 1.1 at 60% use. The centre channel, widened from
+       20.95 to 30.35 um, was filled again with compare, table and write queue cells (41% of
+       its area), so its M3 use at the first global route fell only from 75.4% to 71.1%,
+       over the 70% bound. A density-limited blockage in the channels was then emptied by the
+       legalizer, which took the hazard and park cells out of channel 1 and failed the park
+       loop by 199 ps at placement. The south band shrank from 51.8 to 47.5 um around the
+       park store and the first pass-through stage.
+     - medium
+     - Channels sized by demand, and every second pair of rows in each channel blocked, so
+       that the centre channel holds cells at 20% of its area and channel 1 keeps the park
+       loop's cells. The bands share their height by horizontal track demand.
+     - first global route of the flow (``make congestion``: centre channel 57.6% of M3, no
+       overflow); placed and routed timing of the park loop and the pass-through in the
+       release run of release 1.2

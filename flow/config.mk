@@ -54,9 +54,10 @@ FLOW_BUILD := build/flow
 # of the kit's 320 ps limit. Cells are taken in order of slack, in batches of the sizes given.
 RECOVERY_SETUP_MARGIN := 20
 RECOVERY_HOLD_MARGIN := 15
-# cells on port paths keep 40 ps more, the most that sign-off has read a port path slower than
-# the layout tool (36 ps, scan_in[13] on the B-step of 451e9e5)
-RECOVERY_PORT_MARGIN := 60
+# cells on port paths keep 10 ps more, the most that sign-off has read a port path slower than
+# the layout tool on the B-step of 64125bb (10.2 ps, pt_in_data[81], over 1,066 port endpoints at
+# SS). It was 40 ps while scan_in[13] drove 360 um from the corner (36 ps on the B-step of 451e9e5).
+RECOVERY_PORT_MARGIN := 30
 RECOVERY_SLEW_LIMIT := 288
 RECOVERY_BATCHES := 2000 200
 RECOVERY_TYPICAL_LIBS = $(subst _SS_,_TT_,$(CELL_LIBS)) $(MEMORY_LIBS)

@@ -183,9 +183,8 @@ proc port_path_cells {} {
 # cells that may move up: kit cells with a higher flavour, timed by the constraints, not fixed,
 # and with no pin on the clock network, which leaves out the tree, the registers and latches, and
 # whatever drives a clock pin. Cells on port paths keep a wider margin, because their nets are
-# long and the layout tool's extraction reads them fast: on the B-step of 451e9e5 sign-off timed
-# the path from scan_in[13] 36 ps slower than the tool did, after this stage had moved its three
-# repeaters to RVT.
+# long and the layout tool's extraction reads them fast: on the B-step of 64125bb sign-off timed
+# the port paths up to 10.2 ps slower than the tool did, against 6.3 ps on all other paths.
 set port_cells [port_path_cells]
 puts "recovery: [dict size $port_cells] cells on port paths, kept at $port_margin ps"
 proc margin_of {name} {

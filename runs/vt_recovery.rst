@@ -166,3 +166,37 @@ fall to +3.2 ps on the pass-through inputs, whose hold buffers then stayed fast.
 With the margin, ``signoff run --only slack,electrical`` on the rebuilt layouts passes on both
 steps: the B-step's functional setup at SS is +17.7 ps and hold at FF +8.9 ps, the A-step's
 +36.4 ps and +8.9 ps. ``release_1_1.rst`` gives both fixes against the release run.
+
+Release 1.2: the port margin
+----------------------------
+
+The 40 ps that port paths kept over the other cells came from one path, ``scan_in[13]``, whose
+port sat in the south-west corner, about 360 um from the first flop of its chain. Release 1.2
+moves every scan port to its chain end (``floorplan_1_2.rst``), so the gap was measured again.
+``signoff run --only slack`` on the A-step and B-step layouts of a build of commit 64125bb (port
+margin 60 ps) passed on both, and its SS setup slack of each endpoint in the functional mode was
+compared with the layout tool's report of the same final database (``setup_ends.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints, SS, func
+     - A-step
+     - B-step
+   * - port paths (a port at either end), matched
+     - 1,051
+     - 1,066
+   * - port paths, sign-off slower than the tool, worst
+     - 9.6 ps (``pt_in_data[81]`` to the first pass-through stage)
+     - 10.2 ps (the same path)
+   * - all other paths, sign-off slower than the tool, worst
+     - 6.3 ps
+     - 6.3 ps
+   * - median difference, port paths / others
+     - 0.0 / -4.4 ps
+     - +0.7 / -4.4 ps
+
+The pass-through inputs have the longest port nets of the block, and they now set the gap.
+``RECOVERY_PORT_MARGIN`` falls from 60 to 30 ps, the general 20 ps plus that gap rounded up. The
+comparison covers the functional mode at SS only, on setup; the shift mode's port paths have
+over 4 ns of slack.
