@@ -14,6 +14,8 @@ switch $::env(FLOW_STAGE) {
   vt_recovery { check_run -allow {STA-1556} {placement power_grid clocked routed} }
   leakage { check_run {placement routed} }
   hold_trace { check_run {placement routed} }
+  hold_scene { check_run {placement routed} }
+  hold_removal { check_run -allow {STA-1556 DRT-9910 DRT-9890} {placement power_grid clocked routed route_violations antennas} }
 }
 
 # repair leaves the nets of ports under case analysis alone unless told (scan_en)
