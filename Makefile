@@ -11,12 +11,13 @@ FLOORPLAN_DB := $(FLOW_BUILD)/floorplan/floorplan.odb
 PLACED_DEF := $(FLOW_BUILD)/place/placed.def
 CTS_DB := $(FLOW_BUILD)/cts/cts.odb
 ROUTED_DB := $(FLOW_BUILD)/route/routed.odb
+HOLD_REMOVAL_DB := $(FLOW_BUILD)/hold_removal/removed.odb
 ROUTE_ECO_DB := $(FLOW_BUILD)/route_eco/eco.odb
 RECOVERY_DB := $(FLOW_BUILD)/vt_recovery/recovered.odb
 FINAL_GDS := $(FLOW_BUILD)/final/$(TOP).gds
 SIGNOFF_CONFIG ?= signoff/daetra_slb.toml
 
-.PHONY: synth floorplan place cts route route-eco vt-recovery final equivalence early check-floorplan check-floorplan-bad ci-flow
+.PHONY: synth floorplan place cts route hold-removal route-eco vt-recovery final equivalence early check-floorplan check-floorplan-bad ci-flow
 
 # content stamps: a stage's stamp holds a hash of its scripts, its settings and the stamp of the
 # stage before, and is written again only when that hash changes, so that a stage runs again when
@@ -44,9 +45,14 @@ $(STAMPS)/cts: $(STAMPS)/place FORCE
 $(STAMPS)/route: $(STAMPS)/cts FORCE
 	$(call stamp,$< flow/route.tcl flow/congestion.tcl,$(SETUP_MARGIN) $(HOLD_MARGIN))
 
-$(STAMPS)/route_eco: $(STAMPS)/route FORCE
-	$(call stamp,$< eco/eco.tcl tools/eco_hook.tcl,$(ROUTE_ECO_LAYOUT) $(ECO_ROUNDS) $(ECO_TOUCH_PERCENT) \
-	  $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+$(STAMPS)/hold_removal: $(STAMPS)/route FORCE
+	$(call stamp,$< flow/hold_removal.tcl flow/hold_scene.tcl flow/eco_counts.tcl scripts/hold_removal.py $(SHIFT_SDC), \
+	  $(LAYOUT) $(FAST_LIBS) $(SKEW_LIBS_typical) $(SKEW_LIBS_fast) $(HOLD_MARGIN) $(HOLD_REMOVAL_GUARD) \
+	  $(HOLD_REMOVAL_SHARE) $(HOLD_REMOVAL_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_TOUCH_PERCENT))
+
+$(STAMPS)/route_eco: $(STAMPS)/hold_removal FORCE
+	$(call stamp,$< eco/eco.tcl flow/eco_counts.tcl tools/eco_hook.tcl,$(ROUTE_ECO_LAYOUT) $(ECO_ROUNDS) \
+	  $(ECO_TOUCH_PERCENT) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 
 $(STAMPS)/vt_recovery: $(STAMPS)/route_eco FORCE
 	$(call stamp,$< flow/vt_recovery.tcl $(ECO_SDC),$(RECOVERY_SETUP_MARGIN) $(RECOVERY_HOLD_MARGIN) \
@@ -56,7 +62,7 @@ $(STAMPS)/final: $(STAMPS)/vt_recovery FORCE
 	$(call stamp,$< flow/final.tcl flow/gds.py,$(CELL_GDS))
 
 $(STAMPS)/eco: $(STAMPS)/final FORCE
-	$(call stamp,$< eco/eco.tcl tools/eco_hook.tcl $(ECO_SDC),$(ECO_LAYOUT) $(ECO_ROUNDS) $(ECO_TOUCH_PERCENT) \
+	$(call stamp,$< eco/eco.tcl flow/eco_counts.tcl tools/eco_hook.tcl $(ECO_SDC),$(ECO_LAYOUT) $(ECO_ROUNDS) $(ECO_TOUCH_PERCENT) \
 	  $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 
 $(STAMPS)/eco_final: $(STAMPS)/eco FORCE
@@ -120,14 +126,43 @@ $(ROUTED_DB): $(STAMPS)/route | $(CTS_DB)
 	cat $(@D)/congestion.rpt
 	grep -E '^(global route|worst slack|tns)' $(@D)/route.log
 
+# hold buffers that the routed layout does not need are taken out, judged in both modes at SS, TT
+# and FF on extracted wires; the first stage of the A-step ECO, within its instance budget
+HOLD_REMOVAL = python3 scripts/hold_removal.py --layout '$(LAYOUT)' --start $(ROUTED_DB) \
+  --libs "$(SKEW_LIBS_slow)" "$(SKEW_LIBS_typical)" "$(SKEW_LIBS_fast)" --fast-libs "$(FAST_LIBS)" \
+  --sdc $(FUNC_SDC) $(SHIFT_SDC) --margin $(HOLD_MARGIN) --guard $(HOLD_REMOVAL_GUARD) \
+  --setup-margin $(ECO_SETUP_MARGIN) --touch-percent $(ECO_TOUCH_PERCENT) --share $(HOLD_REMOVAL_SHARE) \
+  --rounds $(HOLD_REMOVAL_ROUNDS)
+.PHONY: hold-removal-bad
+hold-removal: $(HOLD_REMOVAL_DB)
+
+$(HOLD_REMOVAL_DB): $(STAMPS)/hold_removal | $(ROUTED_DB) $(FAST_MEMORY_LIBS)
+	rm -rf $(@D) && mkdir -p $(@D)
+	@echo "hold buffer removal on the routed layout, log in $(@D)/removal.log"
+	@$(HOLD_REMOVAL) --out $(@D) > $(@D)/removal.log 2>&1 || { tail -n 30 $(@D)/removal.log; exit 1; }
+	grep -E '^(before|round_[0-9]+) |^round [0-9]+: |^hold removal: |^selected ' $(@D)/removal.log
+	cat $(@D)/rounds.csv
+
+# the same stage with 20 buffers taken out that the selection keeps: the six scenes must trace
+# each of them and put it back
+hold-removal-bad: $(FAST_MEMORY_LIBS)
+	rm -rf $(FLOW_BUILD)/hold_removal_bad && mkdir -p $(FLOW_BUILD)/hold_removal_bad
+	@echo "hold buffer removal with needed buffers taken out, log in $(FLOW_BUILD)/hold_removal_bad/removal.log"
+	@$(HOLD_REMOVAL) --out $(FLOW_BUILD)/hold_removal_bad --force-out 20 > $(FLOW_BUILD)/hold_removal_bad/removal.log 2>&1 \
+	  || { tail -n 30 $(FLOW_BUILD)/hold_removal_bad/removal.log; exit 1; }
+	@grep -E '^round 1: [1-9][0-9]* ends newly under' $(FLOW_BUILD)/hold_removal_bad/removal.log
+	@grep 'forced out and put back: 20 of 20' $(FLOW_BUILD)/hold_removal_bad/removal.log
+
 # the A-step's last hold and slew misses are repaired on the routed database, on extracted wires,
-# by the same rounds as the B-step ECO under the A-step constraints
+# by the same rounds as the B-step ECO under the A-step constraints. The hold removal counts
+# against the same instance budget.
 route-eco: $(ROUTE_ECO_DB)
 
-$(ROUTE_ECO_DB): $(STAMPS)/route_eco | $(ROUTED_DB)
+$(ROUTE_ECO_DB): $(STAMPS)/route_eco | $(HOLD_REMOVAL_DB)
 	rm -rf $(@D) && mkdir -p $(@D)
 	@echo "timing ECO at 925.9 ps on the routed layout, log in $(@D)/eco.log"
-	@FLOW_STAGE=eco ECO_START=$(ROUTED_DB) FLOW_OUT=$(@D) FLOW_FAST_LIBS="$(FAST_LIBS)" \
+	@FLOW_STAGE=eco ECO_START=$(HOLD_REMOVAL_DB) ECO_EARLIER_RECORD=$(FLOW_BUILD)/hold_removal/rounds.csv \
+	  FLOW_OUT=$(@D) FLOW_FAST_LIBS="$(FAST_LIBS)" \
 	  ECO_ROUNDS=$(ECO_ROUNDS) ECO_TOUCH_PERCENT=$(ECO_TOUCH_PERCENT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(ROUTE_ECO_LAYOUT) eco/eco.tcl \
 	  > $(@D)/eco.log 2>&1 || { tail -n 30 $(@D)/eco.log; exit 1; }

@@ -22,70 +22,25 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R \
   FILLERxp5_ASAP7_75t_R}
 
-# master and place by instance
-proc instance_state {block} {
-  set state [dict create]
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match FILLER* $master] || [string match TAPCELL* $master]} continue
-    dict set state [$inst getName] [list $master {*}[$inst getLocation]]
-  }
-  return $state
-}
-
-# a swap keeps the cell and changes its threshold voltage, a resize changes the cell
-proc cell_name {master} {
-  regsub {_ASAP7_75t_(L|R|SL)$} $master {} cell
-  return $cell
-}
-
-proc changes {before after} {
-  set counts [dict create added 0 removed 0 resized 0 swapped 0 moved 0]
-  dict for {name state} $after {
-    if {![dict exists $before $name]} {
-      dict incr counts added
-      continue
-    }
-    lassign [dict get $before $name] old_master old_x old_y
-    lassign $state master x y
-    if {$master ne $old_master} {
-      if {[cell_name $master] eq [cell_name $old_master]} {
-        dict incr counts swapped
-      } else {
-        dict incr counts resized
-      }
-    } elseif {$x != $old_x || $y != $old_y} {
-      dict incr counts moved
-    }
-  }
-  dict for {name state} $before {
-    if {![dict exists $after $name]} { dict incr counts removed }
-  }
-  return $counts
-}
-
-proc slvt_percent {state} {
-  set slvt 0
-  dict for {name value} $state {
-    if {[string match *_ASAP7_75t_SL [lindex $value 0]]} { incr slvt }
-  }
-  return [expr {100.0 * $slvt / [dict size $state]}]
-}
-
-proc timing_figures {rules spef} {
-  extract_parasitics -ext_model_file $rules
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-  return [list [expr {[sta::worst_slack -max] * 1.0}] [expr {[sta::total_negative_slack -max] * 1.0}] \
-    [expr {[sta::worst_slack -min] * 1.0}]]
-}
+source $::env(FLOW_DIR)/eco_counts.tcl
 
 # every round counts its own changes, so an instance that two rounds touch counts twice
 set start [instance_state $block]
 set instances [dict size $start]
 set limit [expr {int(floor($instances * $::env(ECO_TOUCH_PERCENT) / 100.0))}]
-puts "eco start: $instances instances, at most $limit touched over all rounds"
+# a stage before these rounds in the same step counts against the same budget, from its record
+set earlier 0
+if {[info exists ::env(ECO_EARLIER_RECORD)]} {
+  set channel [open $::env(ECO_EARLIER_RECORD)]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  set column [lsearch -exact [split [lindex $lines 0] ,] touched_total]
+  set earlier [lindex [split [lindex $lines end] ,] $column]
+  if {$column < 0 || [llength $lines] < 2 || ![string is integer -strict $earlier]} {
+    fail "no touched total in $::env(ECO_EARLIER_RECORD)"
+  }
+}
+puts "eco start: $instances instances, at most $limit touched over all rounds, $earlier of them before these rounds"
 
 set record [open $::env(FLOW_OUT)/rounds.csv w]
 puts $record "round,wns_ps,tns_ps,hold_ps,slvt_pct,added,removed,resized,swapped,moved,touched,touched_total,touched_pct"
@@ -112,9 +67,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     {*}[dict values $counts] $touched $total [expr {100.0 * $total / $instances}]]
   flush $record
   puts "eco round $round: setup $wns ps, tns $tns ps, hold $hold ps, $touched instances touched, $total in all"
-  if {$total > $limit} {
+  if {$total + $earlier > $limit} {
     close $record
-    fail "eco rounds touched $total instances, over the $limit allowed"
+    fail "eco rounds touched $total instances and the stages before them $earlier, over the $limit allowed"
   }
   if {$touched == 0} break
 }

@@ -62,6 +62,17 @@ RECOVERY_SLEW_LIMIT := 288
 RECOVERY_BATCHES := 2000 200
 RECOVERY_TYPICAL_LIBS = $(subst _SS_,_TT_,$(CELL_LIBS)) $(MEMORY_LIBS)
 
+# hold buffer removal on the routed A-step layout, the first stage of its ECO; in ps. The selection
+# can keep a guard over the hold margin for the load and wire that change when a buffer goes. None
+# is kept, because the rounds after routing put back whatever falls under the margin: a guard of
+# 2 ps kept 300 more buffers on the layout of release 1.1 and saved five put back. The selection
+# takes at most the given share (percent) of the ECO's instance budget, so that its rounds keep room:
+# after 60% on the layout of release 1.2 the rounds needed 1,235 more for the pass-through inputs'
+# hold, which took the two over the budget.
+HOLD_REMOVAL_GUARD := 0
+HOLD_REMOVAL_SHARE := 50
+HOLD_REMOVAL_ROUNDS := 3
+
 # B-step timing ECO on the routed A-step layout, at 888.8 ps; margins in ps. The setup margin covers
 # differences between the layout tool's extraction and the sign-off run's.
 ECO_SDC := constraints/func_b.sdc

@@ -218,6 +218,16 @@ estimate.
      - 0
      - 0 (DRC and LVS pass)
      - A-step 75,014 cells
+   * - ``make THREADS=4 build/flow/final/daetra_slb.gds`` from the repeat's routed database, with
+       the hold removal ahead of the A-step ECO (``hold_removal.rst``)
+     - final A-step; 1,628 hold buffers out, 1,638 instances touched by the removal and 62 by
+       the ECO rounds
+     - sign-off (``--only slack``): +48.8 (func, SS)
+     - 0
+     - sign-off: +3.7 (func, FF), +4.1 (shift, FF)
+     - not read
+     - 0 violations after each removal round
+     - 37,882 (A-step 73,386 cells)
 
 Area is the layout tool's design area (standard cells and macros, without fill). The route runs
 are recorded in ``route_pin_edges.rst``, the port buffers and scan-clock constraints in

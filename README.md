@@ -158,7 +158,7 @@ took 7 minutes on a clean checkout of commit 117e2d3 with an empty `HOME`.
 `tools/commands.txt`), installs missing Debian packages with apt-get and pytest with pip.
 
 `make signoff` builds every stage from synthesis to GDS (`synth`, `floorplan`,
-`place`, `cts`, `route`, `route-eco`, `vt-recovery`, `final`), the hand-off views of both steps (`views`,
+`place`, `cts`, `route`, `hold-removal`, `route-eco`, `vt-recovery`, `final`), the hand-off views of both steps (`views`,
 `views-b`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist with and without
 physical-only cells, SPEF and the SDC of each mode and corner), the B-step ECO (`eco`, `eco-final`),
 and runs the whole sign-off command on both configurations side by side
@@ -175,7 +175,9 @@ surviving mutants of release 1.0 are equivalent to the design, both outside CI; 
 (`runs/survivor_proofs.rst`). `make cases` regenerates the test cases.
 `scripts/power_breakdown.py` splits the sign-off run's power by kind and unit
 (`runs/power_breakdown.rst`), and `make hold-trace` traces every hold chain of the routed A-step
-to its endpoint and clock skew (`runs/hold_trace.rst`).
+to its endpoint and clock skew (`runs/hold_trace.rst`). `make hold-removal` takes the hold
+buffers that the routed A-step does not need out before its ECO rounds (`runs/hold_removal.rst`),
+and `make hold-removal-bad` shows that it puts back 20 buffers that timing needs.
 
 `build/` is a link to a folder under `/var/cache` on the development machines; a clean
 checkout creates an ordinary folder.
