@@ -21,9 +21,9 @@ Outline and routing layers
    * - Item
      - Value
    * - Outline (die)
-     - 416.556 x 192.24 um, 80,078.7 um2
+     - 412.344 x 187.38 um, 77,265.0 um2
    * - Core
-     - 412.2 x 187.9 um, inside a 2.16 um margin on every side
+     - 408.024 x 183.06 um, inside a 2.16 um margin on every side
    * - Signal routing inside the block
      - M1 to M7
    * - Supply pins
@@ -36,7 +36,7 @@ Outline and routing layers
 The abstract obstructs every routing layer over the whole outline, so the chip routes no signal
 across the block and places nothing inside it. The abstract asks for no keep-out beyond the
 outline. The margin of 2.16 um between the outline and the core holds the pins. The ten tall
-macros form one row across the middle of the core (y = 54.0 to 138.0 um), and the pass-through
+macros form one row across the middle of the core (y = 49.68 to 133.68 um), and the pass-through
 crosses that row inside the block on the upper signal layers.
 
 Pins
@@ -47,7 +47,7 @@ rectangle on the outline, 0.024 x 0.084 um on M5 and 0.069 x 0.032 um on M6. The
 chose the position of each bit, so the bits of a bus do not stand in bit order. The abstract
 gives the position of every pin. The positions below are those of the pin centres along the
 edge, measured from the west end (north and south edges) or from the south end (west and east
-edges), in the layout of commit aa8e1b3.
+edges), in the A-step layout of commit 7a78184 (release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -61,87 +61,87 @@ edges), in the layout of commit aa8e1b3.
      - north
      - M5
      - 384
-     - 2.028 to 414.444
+     - 2.028 to 410.316
    * - ``desc_tvalid``
      - north
      - M5
      - 1
-     - 266.028
+     - 249.804
    * - ``desc_tready``
      - north
      - M5
      - 1
-     - 266.316
+     - 249.612
    * - ``clk``
      - north
      - M5
      - 1
-     - 243.276
+     - 236.844
    * - ``rst_n``
      - north
      - M5
      - 1
-     - 360.108
+     - 249.132
    * - ``presetn``
      - north
      - M5
      - 1
-     - 377.388
+     - 302.796
    * - ``pclk``
      - north
      - M5
      - 1
-     - 386.604
+     - 319.692
    * - ``dec_tdata``
      - south
      - M5
      - 96
-     - 251.820 to 325.644
+     - 225.324 to 305.100
    * - ``dec_tready``
      - south
      - M5
      - 1
-     - 271.692
+     - 248.076
    * - ``dec_tvalid``
      - south
      - M5
      - 1
-     - 271.788
+     - 248.268
    * - ``scan_en``
      - south
      - M5
      - 1
-     - 2.028
+     - 239.628
    * - ``scan_in``
      - south
      - M5
      - 16
-     - 2.124 to 414.444
+     - 71.436 to 350.988
    * - ``scan_out``
      - south
      - M5
      - 16
-     - 266.700 to 270.348
+     - 85.836 to 383.484
    * - ``pt_in_*``
      - west
      - M6
      - 580
-     - 2.064 to 190.096
+     - 2.064 to 185.232
    * - ``pt_out_*``
      - east
      - M6
      - 580
-     - 2.064 to 190.096
+     - 2.064 to 185.232
    * - ``apb_*``
      - east
      - M6
      - 88
-     - 30.992 to 52.880, below the macro row
+     - 19.856 to 48.528, below the macro row
 
 The pin centres are at least 0.096 um apart on M5 and 0.128 um apart on M6. Each ``pt_out_`` pin
 is placed near the height of its ``pt_in_`` pin, but not always level with it. Of the 580 pairs,
-346 are at the same height and 562 within 1 um, and the worst pair (``pt_in_keep[12]`` and
-``pt_out_keep[12]``) is 29.4 um apart. Blocks placed side by side in a row therefore need the
+351 are at the same height and 564 within 1 um, and the worst pair (``pt_in_data[428]`` and
+``pt_out_data[428]``) is 25.9 um apart. Blocks placed side by side in a row therefore need the
 chip to route between the east pins of one and the west pins of the next.
 
 Clocks and resets
@@ -312,10 +312,10 @@ built from these straps.
      - 20
      - straps and supply pins, the top supply layer
 
-The supply pins are the M8 and M9 straps themselves. In the abstract, ``VDD`` has 21 M9 straps
-at x = 10.36 to 410.36 um and 9 M8 straps at y = 10.36 to 170.36 um, and ``VSS`` has 21 M9
-straps at x = 7.16 to 407.16 um and 10 M8 straps at y = 7.16 to 187.16 um. The M9 straps run
-from y = 2.151 to 190.089 um.
+The supply pins are the M8 and M9 straps themselves. In the abstract, ``VDD`` has 20 M9 straps
+at x = 10.36 to 390.36 um and 9 M8 straps at y = 10.36 to 170.36 um, and ``VSS`` has 21 M9
+straps at x = 7.16 to 407.16 um and 9 M8 straps at y = 7.16 to 167.16 um. The M9 straps run
+from y = 2.151 to 185.229 um.
 
 The chip must feed the M9 straps from its bumps. The block's static drop is analysed with one
 bump of each rail every 40 um across and 50 um up, each a 16 um pad over one M9 strap, so the
@@ -328,7 +328,7 @@ block's IR drop figures hold for a chip supply that feeds the M9 straps at least
      - Bump centres, x (um)
      - Bump centres, y (um)
    * - ``VDD``
-     - 10.36, 50.36, ... 410.36 (11 columns)
+     - 10.36, 50.36, ... 370.36 (10 columns)
      - 25, 75, 125, 175
    * - ``VSS``
      - 27.16, 67.16, ... 387.16 (10 columns)

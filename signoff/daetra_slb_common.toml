@@ -69,10 +69,7 @@ sources.VDD = [
   ["M9", 330.36, 131.0], ["M9", 330.36, 169.0], ["M9", 330.36, 175.0], ["M9", 330.36, 181.0],
   ["M9", 370.36, 19.0], ["M9", 370.36, 25.0], ["M9", 370.36, 31.0], ["M9", 370.36, 69.0],
   ["M9", 370.36, 75.0], ["M9", 370.36, 81.0], ["M9", 370.36, 119.0], ["M9", 370.36, 125.0],
-  ["M9", 370.36, 131.0], ["M9", 370.36, 169.0], ["M9", 370.36, 175.0], ["M9", 370.36, 181.0],
-  ["M9", 410.36, 19.0], ["M9", 410.36, 25.0], ["M9", 410.36, 31.0], ["M9", 410.36, 69.0],
-  ["M9", 410.36, 75.0], ["M9", 410.36, 81.0], ["M9", 410.36, 119.0], ["M9", 410.36, 125.0],
-  ["M9", 410.36, 131.0], ["M9", 410.36, 169.0], ["M9", 410.36, 175.0], ["M9", 410.36, 181.0],
+  ["M9", 370.36, 131.0], ["M9", 370.36, 169.0], ["M9", 370.36, 175.0], ["M9", 370.36, 181.0]
 ]
 sources.VSS = [
   ["M9", 27.16, 19.0], ["M9", 27.16, 25.0], ["M9", 27.16, 31.0], ["M9", 27.16, 69.0],
@@ -104,7 +101,7 @@ sources.VSS = [
   ["M9", 347.16, 131.0], ["M9", 347.16, 169.0], ["M9", 347.16, 175.0], ["M9", 347.16, 181.0],
   ["M9", 387.16, 19.0], ["M9", 387.16, 25.0], ["M9", 387.16, 31.0], ["M9", 387.16, 69.0],
   ["M9", 387.16, 75.0], ["M9", 387.16, 81.0], ["M9", 387.16, 119.0], ["M9", 387.16, 125.0],
-  ["M9", 387.16, 131.0], ["M9", 387.16, 169.0], ["M9", 387.16, 175.0], ["M9", 387.16, 181.0],
+  ["M9", 387.16, 131.0], ["M9", 387.16, 169.0], ["M9", 387.16, 175.0], ["M9", 387.16, 181.0]
 ]
 
 # both resets are held inactive in shift, so this entry covers the functional mode alone
