@@ -550,7 +550,9 @@ chain is reordered leaf by leaf, so that the flops of one leaf buffer follow eac
 only about one hop in eight crosses between leaves. A hop between leaves carries their skew
 into a path with no logic, and hold repair would otherwise buffer it. The gated branches
 part from the free tree at the gates, so a hop between two of them shares the least of the
-tree and needs the most hold repair. No chain ends on a synchronizer's first stage.
+tree and needs the most hold repair. No chain ends on a synchronizer's first stage. After
+stitching, each ``scan_in`` and ``scan_out`` port moves to the free M5 track of the south edge
+nearest the first or last flop of its chain, so that no scan port drives across the core.
 
 Sizing
 ------
@@ -591,14 +593,24 @@ The A-step layout gets the same rounds under its own constraints on its routed d
 stage repairs hold and slew on estimated wires, and a few input ports read short of hold on
 extracted wires; the A-step's rounds repair them there, with the same margins.
 
+Ahead of those rounds, a hold removal stage (``make hold-removal``) takes out the hold buffers
+that the routed layout does not need. It times both modes at SS, TT and FF on extracted wires,
+and takes out a buffer only where every path through it keeps the 15 ps repair margin without
+it, with buffers in series on one path losing their delay together. It reroutes their nets,
+times the six scenes again and puts back every buffer on a path that fell under the margin.
+The buffers between a data input and its first register stay, because the port budgets'
+minimum delay of 0 is read differently by a session with one corner and by the rounds, which
+load the slow and fast corners together. The stage's changes count against the A-step rounds'
+4% of instances, of which it takes at most half.
+
 After its rounds the A-step layout goes through a threshold recovery
 (``flow/vt_recovery.tcl``): cells move from SLVT to LVT and from LVT to RVT, in order of
 slack and in batches, where the setup slack at SS stays at least 20 ps under the B-step
 constraints, which are tighter than the A-step's on every path, hold and the slew and
 capacitance limits stay as they were, and no more ends fall under the margins. Clock tree
 cells, clock gates and registers keep their threshold. A cell between a port and the first
-register or SRAM moves only where 60 ps remain, because the layout tool's extraction reads the
-long port nets faster than sign-off does (36 ps on one scan input path of the B-step). The swap keeps the footprint, so the
+register or SRAM moves only where 30 ps remain, because the layout tool's extraction reads the
+long port nets faster than sign-off does (up to 10.2 ps on the pass-through inputs of the B-step). The swap keeps the footprint, so the
 routes stay as they are, and the layout is filled again for the new implants. The B-step
 then starts from the recovered layout with 20 ps in hand on every swapped cell, 5 ps more
 than its own rounds ask for.
