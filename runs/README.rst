@@ -229,6 +229,58 @@ estimate.
      - 0 violations after each removal round
      - 37,882 (A-step 73,386 cells)
 
+   * - ``make route`` at 8 threads with the 1.2 outline and channels sized by demand, no channel
+       blockage (``floorplan_1_2.rst``)
+     - first global route; stopped in detailed routing
+     - +24.8 (clock tree)
+     - 0
+     - +15.0 (clock tree)
+     - 0; centre channel 71.1% of M3
+     - not routed
+     - not read
+   * - the same with a 20% density blockage in each channel
+     - global placement
+     - -198.7 (park loop)
+     - -19,151.6
+     - not timed (ideal clocks)
+     - not routed
+     - not routed
+     - not read
+   * - ``make eco-final`` at 8 threads, commit 64125bb (every second row pair of a channel
+       blocked), threshold recovery's port margin 60 ps
+     - final A-step and B-step
+     - sign-off (``--only slack``): A +22.3, B +17.5 (worst of all modes and corners)
+     - 0
+     - sign-off: A +14.3, B +14.3
+     - 0; centre channel 57.6% of M3
+     - 0 violations
+     - A-step 78,635 cells; power without SRAMs 24.47 mW (sign-off ``--only power``)
+   * - the same with one row pair in three blocked
+     - final A-step and B-step
+     - +16.4 (final, layout tool)
+     - 0
+     - +13.5 (final, layout tool)
+     - 0; centre channel 60.3% of M3
+     - 0 violations
+     - A-step 78,038 cells, SLVT 16.3%
+   * - ``make eco-final`` at 8 threads, the hold removal taking up to 60% of the budget
+     - stopped in the A-step ECO: 3,325 instances touched of 3,047 allowed
+     - +21.7 (ECO round 1)
+     - 0
+     - +10.2 (ECO round 1)
+     - 0
+     - 0 violations
+     - not read
+   * - ``make eco-final`` at 8 threads, commit 7a78184 (``hold_removal.rst``)
+     - final A-step and B-step
+     - +22.8 (A), +15.8 (B) (final, layout tool)
+     - 0
+     - +14.3 (A and B, final, layout tool)
+     - 0; centre channel 57.6% of M3
+     - 0 violations
+     - 38,198 (A-step 77,391 cells); power without SRAMs 24.47 mW, IR drop 1.55% and 1.83%
+       (sign-off ``--only power,ir``, feed points of 65aa9e2)
+
 Area is the layout tool's design area (standard cells and macros, without fill). The route runs
 are recorded in ``route_pin_edges.rst``, the port buffers and scan-clock constraints in
 ``port_buffers_scan_hold.rst``, and the whole run on them in ``signoff_whole_b.rst``; the slew

@@ -1,3 +1,3 @@
 round,wns_ps,tns_ps,hold_ps,slvt_pct,added,removed,resized,swapped,moved,touched,touched_total,touched_pct
-0,-11.1,-46.6,13.0,11.75,0,0,0,0,0,0,0,0.00
-1,15.5,0.0,13.0,11.83,3,0,94,62,29,188,188,0.25
+0,-14.3,-80.4,14.3,12.65,0,0,0,0,0,0,0,0.00
+1,15.8,0.0,14.3,12.74,43,0,85,44,60,232,232,0.30
