@@ -102,11 +102,12 @@ The row leaves 99.1 um of height. In release 1.1 the north band held 6,584 um2 o
 south band 4,491 um2, but both bands stayed under a third of their area, and their horizontal
 track use at the first global route (M2, M4 and M6 together) was 51.8% north and 48.2% south of
 the total. The bands share the height by that demand: 47.52 um south and 51.54 um north. On the
-routed layout the ends of both bands west of bank 1 and east of bank 6 stay nearly empty, as in
-release 1.1. The units that sit there in the data flow (maps 0 and 1, banks 0 and 7) have few
-cells of their own, and moving cells out to them would lengthen the wires of the units around
-the centre. The starting utilization counts the macros, which are 70% of the used area, so the
-bands stay sparse at 48%.
+routed layout of the release run the west ends of both bands, beside map 0 and bank 0, stay nearly
+empty, as in release 1.1, and so does the south band east of the control logic, while the cookie
+unit fills the north band's east end. The units that sit there in the data flow (maps 0 and 1,
+banks 0 and 7) have few cells of their own, and moving cells out to them would lengthen the wires
+of the units around the centre. The starting utilization counts the macros, which are 70% of the
+used area, so the bands stay sparse at 48%.
 
 Scan ports
 ----------
