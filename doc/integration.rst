@@ -263,8 +263,9 @@ change as the chains shift. The shift constraints time every port at 4 ns in and
      - 495
 
 The 16 chains hold 15,269 flops, so one load takes 985 shift cycles. The lengths are those of
-the release 1.1 layouts (commit 8793e05), read from their netlists by the scan shift check's
-trace. Every clock gate has its test enable on ``scan_en``, so in shift every gate is open and
+the release 1.2 layouts (release run of commit 65aa9e2), read from their netlists by the scan
+shift check's trace. The scan ports stand on the south edge beside the first and last flop of
+their chains. Every clock gate has its test enable on ``scan_en``, so in shift every gate is open and
 every flop shifts on each clock edge.
 
 Power
@@ -348,20 +349,21 @@ counted at the powers of the design specification (4 mW for each 256x256 bank, 2
      - B-step, 888.8 ps
    * - Power in the workload
      - recorded
-     - 113.1 mW
-     - 116.2 mW
+     - 95.8 mW
+     - 98.2 mW
    * - Static IR drop, ``VDD``
      - 3%
-     - 1.57% (11.0 mV)
-     - 1.62% (11.3 mV)
+     - 1.55% (10.8 mV)
+     - 1.60% (11.2 mV)
    * - Static IR drop, ``VSS``
      - 3%
-     - 2.04% (14.3 mV)
-     - 2.11% (14.7 mV)
+     - 1.83% (12.8 mV)
+     - 1.89% (13.2 mV)
 
-The figures are from the release run (run record Release run). The worst point of both rails is
-the park store's supply pins at (215.6, 31.6) um, so the block uses at most 2.11% of the 3% and
-leaves 0.89 points to the chip's own grid and bumps, which add to it.
+The figures are from the release run of release 1.2 (run record Release 1.2 against release
+1.1). The worst point of both rails is the park store's supply pins at (213.2, 27.7) um, so the
+block uses at most 1.89% of the 3% and leaves 1.11 points to the chip's own grid and bumps,
+which add to it.
 
 SRAM macros
 -----------
