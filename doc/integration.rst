@@ -225,10 +225,11 @@ block's registers, which the port registers meet within 30 ps. Every port is tim
 In a chip-level run with the Liberty views and propagated clocks, OpenSTA adds the block's clock
 tree arcs, so the budgets apply from the clock edge at the block's pin plus the block's mean
 register clock arrival. With ideal clocks it takes the block's registers as clocked at the ideal
-edge, and the budgets apply as written. The run record Views read back measured that arrival at
-SS on the layout of commit aa8e1b3 (292.7 ps on ``clk``, 137.3 ps on ``pclk``), found every
-representative port within its budget in the views and in the netlist, and found the slow views
-up to 25 ps optimistic against the netlist at the ``clk`` ports. Most of that gap is the
+edge, and the budgets apply as written. ``make views-readback`` on the A-step layout of release
+1.2 (release run of commit 65aa9e2) measured that arrival at SS (338.6 ps on ``clk``, 201.8 ps on
+``pclk``), found every representative port within its budget in the views and in the netlist,
+and found the slow views up to 24.7 ps optimistic in setup and 27.2 ps in hold against the
+netlist, at the pass-through inputs (B-step 26.8 and 29.4 ps). Most of that gap is the
 driving cells, which the netlist's timing puts on every input, ``clk`` among them, and the views
 leave to the chip; with the same port conditions on both the two agree within about 15 ps. A
 chip-level run must give the block's inputs the drivers that the chip has, and keep that

@@ -396,9 +396,18 @@ Not done and open
 
 - The repeat of the release run on a clean checkout of the release commit b06877f was started
   after this record was written; its outcome is recorded below when it ends.
-- ``make views-readback`` and ``make hold-removal-bad`` were not run on the release 1.2 layouts
-  when this record was written; the integration notes' views figures are still those of
-  release 1.0 (commit aa8e1b3).
+- ``make views-readback`` and ``make views-readback-b`` were run on the release run's build
+  folder after the run, and pass: every representative port fits its budget in the views and
+  in the netlist, and the slow views read the port slacks at most 24.7 ps (setup) and 27.2 ps
+  (hold) better than the netlist with its SPEF on the A-step, 26.8 and 29.4 ps on the B-step,
+  both at ``pt_in_data[260]`` (1.1: 25.7 and 28.4 ps, 27.6 and 30.3 ps).
+- ``make hold-removal-bad`` on the release layout: it forced out 20 buffers that the selection keeps (spare at most 3.7 ps by
+  its estimate) and put back 19, so the check's expectation of 20 failed. After the reroute the
+  twentieth left no end newly under its margin in any of the six scenes, whose hold WNS came out
+  as before the stage, so the stage kept it out; the check was written on the release 1.1
+  layout, where all 20 came back. One setup end in ``func`` at SS (``u_map.s4_engine[6]``, +9.9
+  to +7.5 ps) was not traced to a removed buffer and was handed to the ECO rounds. Whether the
+  check should accept a forced-out buffer that no scene needs is open.
 - The reserved global route, which guides the detailed router, reads 1,644 tracks of overflow
   (1.1: 155). In the narrower channels the 4 um strips with 40% of M4 to M6 held back on each pin
   edge cover almost half the channel. The detailed route ends with no violation.

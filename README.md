@@ -82,8 +82,9 @@ Open in 1.2, and listed below or in the run records:
   (+0.32 mW);
 - the repeat of the release run on a clean checkout of b06877f, which the release needs before
   it is done;
-- `make views-readback` and `make hold-removal-bad` were not run on the 1.2 layouts; the
-  integration notes' figures for the views are those of release 1.0;
+- `make hold-removal-bad`: on the release layout it put back 19 of the 20 buffers that it
+  forces out, and fails its expectation of 20: the twentieth left no end under the margin in any
+  of the six scenes after the reroute (`runs/release_1_2.rst`);
 - the route that guides the detailed router reads 1,644 tracks of overflow (1.1: 155), because
   the reserve strips at the pin edges cover almost half of a 17 um channel; the detailed route
   ends with no violation;
@@ -92,9 +93,10 @@ Open in 1.2, and listed below or in the run records:
   cases are locked, so no test was added. Each miss stands in one list only: the sign-off
   command's items in `signoff/pending` (none in 1.2), the others here;
 - the read-ahead records of the park store keep their exact gate enables (`clock_gating.rst`);
-- the slow Liberty views read the port slacks better than the netlist with its SPEF, mostly
-  because the views leave the ports' driving cells to the chip (`runs/views_readback.rst`,
-  measured on the release 1.1 layouts).
+- the slow Liberty views read the port slacks up to 26.8 ps (setup) and 29.4 ps (hold) better
+  than the netlist with its SPEF (`make views-readback` on the B-step of the release run; A-step
+  24.7 and 27.2 ps), mostly because the views leave the ports' driving cells to the chip
+  (`runs/views_readback.rst`).
 
 These limits of 1.0 remain: SRAM timing, power and IR drop rest on the kit's typical-only SRAM
 views and on the specification's SRAM powers, so they are estimates, and the GDS holds the SRAMs
