@@ -244,3 +244,8 @@ The first column is the build of commit 2e77633 run to the B-step; the second is
 with the stage. The release run of release 1.2 (``release_1_2.rst``) gives the sign-off figures.
 As on release 1.1, most of the setup gained comes from the banks' write data, whose hold buffers
 also sat on the setup path from ``u_hash.s2_read_onehot``.
+
+``make hold-removal-bad`` on the release 1.2 layout (release run of 65aa9e2, after the run) put
+back 19 of the 20 buffers that it forces out and failed its expectation of 20. The twentieth left
+no end newly under its margin in any of the six scenes after the reroute, whose hold WNS came out
+as before the stage, so the stage kept it out (``release_1_2.rst``).
