@@ -214,7 +214,7 @@ The block is flat, so there is no timing across levels to check.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, design review, layout picture and routing density |
 | `rtl/` | SystemVerilog RTL, one module a file |
 | `tb/` | testbench, SRAM models, proofs of the surviving mutants |
 | `model/` | reference model, case generator, Murphi models |
