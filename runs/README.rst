@@ -281,6 +281,16 @@ estimate.
      - 38,198 (A-step 77,391 cells); power without SRAMs 24.47 mW, IR drop 1.55% and 1.83%
        (sign-off ``--only power,ir``, feed points of 65aa9e2)
 
+   * - ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of 65aa9e2, alone on the
+       machine: the release run of 1.2 (``release_1_2.rst``)
+     - A-step and B-step SIGNOFF PASS; own checks pass
+     - sign-off: A +36.2, B +14.5 (func, SS)
+     - 0
+     - A +14.1, B +14.1 (func, FF)
+     - 0; centre channel 57.6% of M3
+     - 0 (DRC and LVS pass)
+     - A-step 77,391 cells
+
 Area is the layout tool's design area (standard cells and macros, without fill). The route runs
 are recorded in ``route_pin_edges.rst``, the port buffers and scan-clock constraints in
 ``port_buffers_scan_hold.rst``, and the whole run on them in ``signoff_whole_b.rst``; the slew
