@@ -291,6 +291,16 @@ estimate.
      - 0 (DRC and LVS pass)
      - A-step 77,391 cells
 
+   * - ``make signoff`` on a second clean checkout of b06877f, alone on the machine: the repeat
+       of the release run of 1.2 (``release_1_2.rst``)
+     - A-step and B-step SIGNOFF PASS, record check 27 of 27 on each; own checks pass
+     - sign-off: A +36.2, B +14.5 (func, SS)
+     - 0
+     - A +14.1, B +14.1 (func, FF)
+     - 0; centre channel 57.6% of M3
+     - 0 (DRC and LVS pass)
+     - A-step 77,391 cells
+
 Area is the layout tool's design area (standard cells and macros, without fill). The route runs
 are recorded in ``route_pin_edges.rst``, the port buffers and scan-clock constraints in
 ``port_buffers_scan_hold.rst``, and the whole run on them in ``signoff_whole_b.rst``; the slew

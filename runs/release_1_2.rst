@@ -61,6 +61,17 @@ The B-step's own checks gave the same lines for scan shift and port skew, and an
 --only lock`` on the landing commit, beside one, passes on both configurations. The goals check
 passed the die area of 77,265 um2 against the goal of 76,500 to 78,100 um2.
 
+The repeat
+----------
+
+``make signoff`` without ``--record`` on a second clean checkout of b06877f, the release commit,
+alone on the machine, gave the same verdicts: ``SIGNOFF PASS daetra_slb`` (28 passed) and
+``SIGNOFF PASS daetra_slb_b`` (29 passed), the record check of each comparing 27 figures with
+``runs/signoff.csv`` within 2% (``PASS record 27 of 27 items passed`` on each), every own check
+passed with the same lines as the release run, and make ended with status 0 after 6,573 s. The
+final DEFs of both steps are byte-equal to the release run's, and all 124 (A-step) and 129
+(B-step) figures of the sign-off reports are equal.
+
 Before and after
 ----------------
 
@@ -394,8 +405,6 @@ of the block.
 Not done and open
 -----------------
 
-- The repeat of the release run on a clean checkout of the release commit b06877f was started
-  after this record was written; its outcome is recorded below when it ends.
 - ``make views-readback`` and ``make views-readback-b`` were run on the release run's build
   folder after the run, and pass: every representative port fits its budget in the views and
   in the netlist, and the slow views read the port slacks at most 24.7 ps (setup) and 27.2 ps

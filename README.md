@@ -20,8 +20,9 @@ layout, which `make final` also draws.
 on the B-step (28 passed), every own check passed on both layouts, and make ended with status 0
 (`runs/release_1_2.rst`). The run's record is committed in b06877f, the release commit. The lock
 check had no locked copy to compare in that checkout; run on the landing commit beside one, it
-passes on both configurations. The repeat of the run on a second clean checkout of b06877f had
-not ended when this was written. `signoff/pending` is empty. Three targets that release 1.2
+passes on both configurations. `make signoff` on a second clean checkout of b06877f gave the
+same verdicts, its record check compared 27 figures of each step within 2%, and the layouts and
+every figure of the sign-off reports came out the same. `signoff/pending` is empty. Three targets that release 1.2
 set against release 1.1 are missed, with their causes below: the routed cell count, the hold
 cell count and the power without the SRAMs.
 
@@ -31,7 +32,7 @@ cell count and the power without the SRAMs.
 |---|---|---|---|
 | 1.0 | `make signoff` on a clean checkout of 47b5e3a; released at 6fa83a8 | `SIGNOFF PASS` on both steps | `runs/signoff_whole_i.rst` |
 | 1.1 | `make signoff` on a clean checkout of dbd8142; released at 60eb62a, repeated on a clean checkout of 60eb62a | `SIGNOFF PASS` on both steps, record check passed in the repeat | `runs/release_1_1.rst` |
-| 1.2 | `make signoff` on a clean checkout of 65aa9e2; released at b06877f; not yet repeated | `SIGNOFF PASS` on both steps | `runs/release_1_2.rst` |
+| 1.2 | `make signoff` on a clean checkout of 65aa9e2; released at b06877f, repeated on a clean checkout of b06877f | `SIGNOFF PASS` on both steps, record check passed in the repeat | `runs/release_1_2.rst` |
 
 Each release rebuilds from its own commit with `make signoff`; a checkout of 6fa83a8 still
 builds release 1.0, one of 60eb62a release 1.1, and one of b06877f release 1.2. The commits
@@ -80,8 +81,6 @@ Open in 1.2, and listed below or in the run records:
 - power without the SRAMs: 24.47 and 25.43 mW against 23.67 and 24.59 mW, mostly the larger
   clock tree (+0.31 mW) and the hold buffers on the pass-through inputs, which toggle every cycle
   (+0.32 mW);
-- the repeat of the release run on a clean checkout of b06877f, which the release needs before
-  it is done;
 - `make hold-removal-bad`: on the release layout it put back 19 of the 20 buffers that it
   forces out, and fails its expectation of 20: the twentieth left no end under the margin in any
   of the six scenes after the reroute (`runs/release_1_2.rst`);
