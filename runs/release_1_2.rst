@@ -402,8 +402,8 @@ slower than the layout tool, so the recovery's extra margin on port paths fell f
 The port margin is still needed for the pass-through inputs, whose nets are the longest ports
 of the block.
 
-Not done and open
------------------
+Further runs and open items
+---------------------------
 
 - ``make views-readback`` and ``make views-readback-b`` were run on the release run's build
   folder after the run, and pass: every representative port fits its budget in the views and
