@@ -317,6 +317,7 @@ module daetra_slb
     .write_word   (write_word),
     .write_way    (write_way),
     .write_live   (write_live),
+    .s5_tcp       (s5_tcp),
     .s5_valid     (s5_valid),
     .s5_bank      (s5_bank),
     .s5_bucket    (s5_bucket),

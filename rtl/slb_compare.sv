@@ -16,6 +16,9 @@ module slb_compare (
   input  logic [255:0] write_word,
   input  logic [3:0]   write_way,
   input  logic         write_live,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic         s5_tcp,
+  // verilator lint_on UNUSEDSIGNAL
   output logic         s5_valid,
   output logic [2:0]   s5_bank,
   output logic [7:0]   s5_bucket,
@@ -167,19 +170,21 @@ module slb_compare (
 
   assign all_usable = &usable;
 
-  // the incremental compare must agree with a full compare of the merged word
+  // the incremental compare must agree with a full compare of the merged word. only a tcp
+  // descriptor reads the bank, so the flags of any other descriptor come from no table word and
+  // are not checked.
   for (genvar w = 0; w < 4; w++) begin : g_check
     a_merge_compare : assert property (@(posedge clk) disable iff (!core_rst_n)
-      s5_valid |-> match[w] == ((bucket_word[64*w +: 48] == s5_tag) & live_state(bucket_word[64*w + 56 +: 2])));
+      s5_valid && s5_tcp |-> match[w] == ((bucket_word[64*w +: 48] == s5_tag) & live_state(bucket_word[64*w + 56 +: 2])));
   end
 
   for (genvar w = 0; w < 4; w++) begin : g_age_check
     logic [4:0] behind;
     assign behind = s5_epoch - bucket_word[64*w + 58 +: 5];
     a_expired : assert property (@(posedge clk) disable iff (!core_rst_n)
-      s5_valid && bucket_word[64*w + 56 +: 2] == 2'd1 |-> expired[w] == ((s5_timeout != 5'd0) & (behind >= s5_timeout)));
+      s5_valid && s5_tcp && bucket_word[64*w + 56 +: 2] == 2'd1 |-> expired[w] == ((s5_timeout != 5'd0) & (behind >= s5_timeout)));
     a_current : assert property (@(posedge clk) disable iff (!core_rst_n)
-      s5_valid && live_state(bucket_word[64*w + 56 +: 2]) |-> current[w] == (behind == 5'd0));
+      s5_valid && s5_tcp && live_state(bucket_word[64*w + 56 +: 2]) |-> current[w] == (behind == 5'd0));
   end
 
   a_one_hit : assert property (@(posedge clk) disable iff (!core_rst_n) s5_valid |-> $onehot0(match));

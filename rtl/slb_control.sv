@@ -59,6 +59,7 @@ module slb_control
   logic apb_rst_n;
   logic core_up_in_apb;
   logic apb_up_in_core;
+  logic apb_released_in_core;
   logic apb_cross_rst_n;
   logic core_cross_rst_n;
 
@@ -81,10 +82,12 @@ module slb_control
     .rst_n (apb_rst_n)
   );
 
-  slb_sync u_core_reset_to_apb (
-    .clk(pclk),
-    .d  (core_rst_n),
-    .q  (core_up_in_apb)
+  // rst_n has a reset synchronizer of its own on pclk, so that a core reset of any length is held
+  // in the apb domain until two pclk edges after its release
+  slb_reset_sync u_core_reset_to_apb (
+    .clk   (pclk),
+    .arst_n(rst_n),
+    .rst_n (core_up_in_apb)
   );
 
   slb_sync u_apb_reset_to_core (
@@ -93,9 +96,16 @@ module slb_control
     .q  (apb_up_in_core)
   );
 
-  // the crossing registers of each side are reset by either reset
+  slb_sync u_apb_release_to_core (
+    .clk(clk),
+    .d  (core_up_in_apb),
+    .q  (apb_released_in_core)
+  );
+
+  // the crossing registers of each side are reset by either reset. the core half is released only
+  // after the apb half, so that it never takes a request toggle left from before a core reset.
   assign apb_cross_rst_n = apb_rst_n & core_up_in_apb;
-  assign core_cross_rst_n = core_rst_n & apb_up_in_core;
+  assign core_cross_rst_n = core_rst_n & apb_up_in_core & apb_released_in_core;
 
   // apb registers
   logic                     control_enable;
@@ -111,7 +121,6 @@ module slb_control
   logic                     request_select;
   logic                     request_toggle;
   logic                     ack_sync;
-  logic                     ack_late;
   logic                     complete;
   logic                     pready_q;
 
@@ -312,18 +321,16 @@ module slb_control
     .q  (ack_sync)
   );
 
-  // ack_late makes the acknowledgment one register longer than the reset crossing, so a core
-  // reset clears busy before the toggle that the reset itself causes can look like a completion
-  assign complete = busy & (ack_late == request_toggle);
+  // a core reset clears busy at the next pclk edge, before the toggle that the reset itself
+  // causes can pass u_ack_sync and look like a completion
+  assign complete = busy & (ack_sync == request_toggle);
 
   always_ff @(posedge pclk) begin
     if (!apb_cross_rst_n) begin
       request_toggle <= 1'b0;
       busy <= 1'b0;
-      ack_late <= 1'b0;
       ready_value <= 1'b0;
     end else begin
-      ack_late <= ack_sync;
       if (start_command | start_control) begin
         request_toggle <= ~request_toggle;
         busy <= 1'b1;
@@ -377,7 +384,8 @@ module slb_control
     .q  (request_sync)
   );
 
-  // request_late mirrors ack_late, so a presetn reaches the core before the toggle it clears
+  // request_late makes the request one register longer than the crossing of presetn, so a presetn
+  // reaches the core before the toggle that it clears
   assign new_request = request_late ^ request_seen;
 
   always_ff @(posedge clk) begin
