@@ -57,8 +57,10 @@ module slb_control
 
   // resets
   logic apb_rst_n;
+  logic core_up_async;
   logic core_up_in_apb;
   logic apb_up_in_core;
+  logic core_up_async_in_core;
   logic apb_released_in_core;
   logic apb_cross_rst_n;
   logic core_cross_rst_n;
@@ -83,17 +85,32 @@ module slb_control
   );
 
   // rst_n has a reset synchronizer of its own on pclk, so that a core reset of any length is held
-  // in the apb domain until two pclk edges after its release
+  // in the apb domain until two pclk edges after its release. its output falls with rst_n
+  // without a clock, so the apb registers read it through core_up_in_apb, which they all sample
+  // at the same edge.
   slb_reset_sync u_core_reset_to_apb (
     .clk   (pclk),
     .arst_n(rst_n),
-    .rst_n (core_up_in_apb)
+    .rst_n (core_up_async)
   );
+
+  always_ff @(posedge pclk) begin
+    core_up_in_apb <= core_up_async;
+  end
 
   slb_sync u_apb_reset_to_core (
     .clk(clk),
     .d  (apb_rst_n),
     .q  (apb_up_in_core)
+  );
+
+  // the core half stays in reset from the fall of rst_n until the apb half has been released:
+  // core_rst_n covers the reset itself, core_up_async the time until the apb side has seen it,
+  // and core_up_in_apb the apb half's own reset
+  slb_sync u_core_up_to_core (
+    .clk(clk),
+    .d  (core_up_async),
+    .q  (core_up_async_in_core)
   );
 
   slb_sync u_apb_release_to_core (
@@ -105,7 +122,7 @@ module slb_control
   // the crossing registers of each side are reset by either reset. the core half is released only
   // after the apb half, so that it never takes a request toggle left from before a core reset.
   assign apb_cross_rst_n = apb_rst_n & core_up_in_apb;
-  assign core_cross_rst_n = core_rst_n & apb_up_in_core & apb_released_in_core;
+  assign core_cross_rst_n = core_rst_n & apb_up_in_core & core_up_async_in_core & apb_released_in_core;
 
   // apb registers
   logic                     control_enable;

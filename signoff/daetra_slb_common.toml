@@ -109,13 +109,14 @@ sources.VSS = [
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "rst_n and presetn are asserted asynchronously and released through the two-flop reset synchronizers u_core_reset, u_port_reset and u_apb_reset"
+reason = "rst_n and presetn are asserted asynchronously and released through the two-flop reset synchronizers u_core_reset, u_port_reset and u_apb_reset, and rst_n also through u_core_reset_to_apb on pclk"
 
-# each synchronized reset is carried into the other domain, so both halves of a crossing reset together
+# the APB half of the command handshake is reset by either reset at the next pclk edge, and the core
+# half by either reset and released only after the APB half
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.u_core_reset.rst_n*", "u_control.u_apb_reset.rst_n*"]
-reason = "the core reset reaches the APB domain through u_core_reset_to_apb and the APB reset reaches the core through u_apb_reset_to_core, both two-flop synchronizers"
+from = ["u_control.u_core_reset_to_apb.rst_n*", "u_control.core_up_in_apb*", "u_control.u_apb_reset.rst_n*"]
+reason = "the core reset as the APB side holds it reaches the core through u_core_up_to_core, the APB half's release through u_apb_release_to_core, and the APB reset through u_apb_reset_to_core, all two-flop synchronizers, so that the core half never leaves reset before the APB half"
 
 # command handshake toggles
 [[crossing]]
