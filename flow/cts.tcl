@@ -66,8 +66,9 @@ proc leaf_drivers {block} {
   return $leaves
 }
 
-# each SRAM gets its own buffer beside the leaf buffer nearest its clock pin, driven from that
-# buffer's input, so that it is clocked with the registers that feed it and read it. Hung on the
+# each SRAM gets its own buffer, placed just above the SRAM at its clock pin and driven from the
+# input of the leaf buffer nearest that pin, so that it is clocked with the registers that feed
+# it and read it. Hung on the
 # leaf net itself, two SRAMs (25 fF each) on one leaf with 30 registers gave 80 ps of clock slew
 # at the typical corner, against the 60 ps that the clock check allows.
 set leaves [leaf_drivers $block]
