@@ -170,8 +170,11 @@ and maximum clock tree arcs of ``clk`` and ``pclk``, which OpenSTA applies as th
 tree delay.
 
 ``rst_n`` (core) and ``presetn`` (APB) are active low and may be asserted asynchronously. Each
-must be held low for at least 40 ns, four periods of the 100 MHz clock, and each is released
-through a two-flop reset synchronizer in its own domain. ``desc_tready``, ``dec_tvalid`` and
+must be held low for at least 40 ns, at any ``pclk`` up to 100 MHz, and each is released
+through a two-flop reset synchronizer in its own domain. ``rst_n`` has a second reset
+synchronizer on ``pclk`` for the APB half of the command handshake, and the core half is
+released only after the APB half, so that a core reset of any length discards the command in
+flight and carries out none that was written before it. ``desc_tready``, ``dec_tvalid`` and
 ``pt_out_valid`` are low from the moment ``rst_n`` falls, and ``apb_pready`` from the moment
 ``presetn`` falls. After ``rst_n`` is released the table is swept for 256 cycles, and
 ``desc_tready`` rises no earlier than 258 cycles after the release and the write of
@@ -239,9 +242,10 @@ Scan
 ----
 
 The block holds 16 scan chains of multiplexed scan flops, stitched after placement. Chains 0 to
-14 are clocked by ``clk`` and chain 15 by ``pclk``. Every flop is on a chain except the six
-flops of the three reset synchronizers (``u_core_reset``, ``u_port_reset`` and ``u_apb_reset``),
-which have asynchronous resets. In shift mode ``scan_en`` is high, both resets are held high,
+14 are clocked by ``clk`` and chain 15 by ``pclk``. Every flop is on a chain except the eight
+flops of the four reset synchronizers (``u_core_reset``, ``u_port_reset``, ``u_apb_reset`` and
+``u_core_reset_to_apb``), which have asynchronous resets. In shift mode ``scan_en`` is high,
+both resets are held high,
 and both clocks run at 10 ns (100 MHz) from separate tester channels. No chain crosses between
 the two clocks. The tester holds the functional inputs during shift. The functional outputs,
 other than the decision bits that are always zero, are driven from flops of the chains, so they
@@ -531,6 +535,9 @@ the Design review.
   ``desc_tready`` low until it leaves.
 * The active engine map is unknown after ``rst_n``. Software must write every word of the
   shadow map and swap it in before it sets ``CONTROL.enable``.
+* Installed connections keep the engine stored in their entry across a ``MAP_SWAP``.
+  Steered descriptors (non-TCP, ``full`` and ``unvalidated``) take the new map's engine, so a
+  steered connection can change engine at a swap.
 * The ``ipv6`` flag and the TCP sequence number are carried only, ``apb_pprot`` is
   ignored, and the pass-through has no ready.
 

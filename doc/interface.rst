@@ -57,8 +57,8 @@ to ``clk``.
      - out
      - 1
      - clk
-     - Descriptor ready. Low during either reset of the core, while the table is swept,
-       while ingress is disabled, and while the credit rule stalls.
+     - Descriptor ready. Low while ``rst_n`` is low, while the table is swept, while
+       ingress is disabled, and while the credit rule stalls.
    * - ``desc_tdata``
      - in
      - 384
@@ -242,7 +242,7 @@ Decision rules
 The decision depends only on the descriptor, the table, the engine map, the cookie
 secrets, the time slot, the epoch and the timeout, taken in descriptor order: every
 descriptor sees the table as every earlier descriptor left it. Only the order of
-decisions of different connections, and the ``released`` flag, depend on timing.
+decisions (see `Throughput and latency`_) and the ``released`` flag depend on timing.
 
 #. A descriptor whose protocol is not 6 is steered to the map's engine (``action`` 2,
    no flag set). The table is neither read for its decision nor written.
@@ -266,7 +266,8 @@ steer for a full bucket writes the bucket only when its overflow mark is clear. 
 entries still hit; state 3 never hits.
 
 A way is usable when it is free, closing, or expired (its age is ``timeout`` or more
-epochs behind the current epoch, with ``timeout`` not 0). Of the usable ways the
+epochs behind the current epoch, counted modulo 32, with ``timeout`` not 0). An entry
+idle for 32 epochs therefore counts as current again. Of the usable ways the
 lowest numbered is taken. An install that finds all four ways usable clears the
 bucket's overflow mark. An expired entry still hits until it is replaced.
 
@@ -348,6 +349,11 @@ every rotation. ``KEY_LOAD`` writes either
 secret at once and is meant for initialisation. After ``rst_n`` both secrets, the slot
 and the epoch are zero.
 
+The slot is 5 bits wide, so a cookie passes its check again 32 and 33 slot advances
+after it was issued, unless the secret of its slot's parity has been replaced in
+between. Software that stages a new secret before every ``SLOT_ADVANCE`` never meets
+this.
+
 Throughput and latency
 ----------------------
 
@@ -363,11 +369,12 @@ Throughput and latency
    * - Pass-through latency
      - exactly 2 cycles
    * - Decision order
-     - per connection, the order of acceptance among forwards and steers; across
-       connections, acceptance order except that a parked descriptor leaves after later
-       descriptors of other connections. A SYN-ACK or drop is never parked, so it can
-       leave ahead of earlier parked decisions of its own connection (after an RST, for
-       example)
+     - per 5-tuple, the order of acceptance among forwards and steers; otherwise
+       acceptance order, except that a parked descriptor leaves after later descriptors
+       of other connections. Descriptors of different 5-tuples that are taken as one
+       connection may leave in either order. A SYN-ACK or drop is never parked, so it
+       can leave ahead of earlier parked decisions of its own connection (after an RST,
+       for example)
    * - Release of a parked decision
      - within 32 cycles of becoming the oldest parked decision with its install
        written, while ``dec_tready`` is high and the decision FIFO is empty
@@ -394,8 +401,15 @@ Registers
 
 Registers are 32 bits wide at word addresses. Every access takes one wait state
 (``apb_pready`` rises in the second cycle of the access phase). Writes honour
-``apb_pstrb`` byte by byte. Reads and writes of unmapped addresses complete with
-``apb_pslverr`` and have no effect. ``apb_pprot`` is ignored.
+``apb_pstrb`` byte by byte, and bytes of ``COMMAND`` that ``apb_pstrb`` leaves out are
+taken as 0. Reads and writes of unmapped addresses complete with ``apb_pslverr`` and
+have no effect. An address with bit 1 or bit 0 set is unmapped. Writes of RO registers
+complete without ``apb_pslverr`` and have no effect. Bits that the table does not name
+read 0 and ignore writes. ``apb_pprot`` is ignored.
+
+After ``presetn`` every register reads 0 except ``ID`` and ``STATUS.core_reset``, while
+the core keeps the enable and timeout that it last received. A later ``CONTROL`` write
+that leaves out byte 0 therefore sends ``enable`` 0.
 
 .. list-table::
    :header-rows: 1
@@ -413,9 +427,11 @@ Registers are 32 bits wide at word addresses. Every access takes one wait state
      - ``STATUS``
      - RO
      - bit 0 ``busy``: a command is in flight. bit 1 ``core_ready``: the core is out of
-       reset and its table sweep is done, as seen at the last command completion or
-       reset. bit 2 ``aborted``: the last command was discarded by a core reset. bit 3
-       ``core_reset``: the core is in reset now.
+       reset and its table sweep is done, as seen at the last command completion. It is
+       cleared by either reset. bit 2 ``aborted``: a core reset came before the last
+       command's completion; the core may have carried the command out before the
+       reset. bit 3 ``core_reset``: the core is in reset, as seen through the APB side's
+       synchronizer.
    * - 0x008
      - ``CONTROL``
      - RW
@@ -438,7 +454,9 @@ Registers are 32 bits wide at word addresses. Every access takes one wait state
      - ``COUNT0`` to ``COUNT7``
      - RO
      - counters as taken by the last ``SNAPSHOT``: accepted descriptors, decisions
-       sent, forwards, SYN-ACKs, steers, drops, installs, parks. Each wraps at 2^32
+       sent, forwards, SYN-ACKs, steers, drops, installs, parks. Forwards, SYN-ACKs,
+       steers and drops count decisions as they are sent on ``dec_``, and installs and
+       parks as they are decided. Each wraps at 2^32
 
 .. list-table:: Commands
    :header-rows: 1
@@ -454,7 +472,8 @@ Registers are 32 bits wide at word addresses. Every access takes one wait state
        ``16 * address`` to ``16 * address + 15``.
    * - 2
      - ``MAP_SWAP``
-     - The shadow map becomes the active map.
+     - The two maps change roles: the shadow map becomes active, and the map that was
+       active becomes the shadow, with its contents kept.
    * - 3
      - ``KEY_STAGE``
      - ``DATA0`` to ``DATA3`` are staged as the next secret and armed.
@@ -469,13 +488,15 @@ Registers are 32 bits wide at word addresses. Every access takes one wait state
      - The counters are copied into ``COUNT0`` to ``COUNT7``.
    * - 7
      - ``KEY_LOAD``
-     - ``DATA0`` to ``DATA3`` are written into ``key[bit 16]`` at once.
+     - ``DATA0`` to ``DATA3`` are written into ``key[bit 16]`` at once. The staged
+       secret and its armed bit are kept.
 
 A write to ``COMMAND`` or ``CONTROL`` while ``busy`` is set, while the core is in reset,
 or (for ``COMMAND``) with an opcode not in the table completes with ``apb_pslverr`` and
 has no effect. Otherwise ``busy`` is set in the cycle after the write, the command is
 carried out in one core cycle, and ``busy`` clears when its acknowledgment returns, at
-most 12 ``pclk`` cycles later at 100 MHz and 1.08 GHz. ``TIME`` and ``STATUS.core_ready``
+most 4 ``pclk`` cycles after the write completes, for every ``pclk`` up to 100 MHz with
+``clk`` at 1.08 or 1.125 GHz. ``TIME`` and ``STATUS.core_ready``
 are taken at every completion. Writes of ``DATA0`` to ``DATA3`` while ``busy`` is set
 complete with ``apb_pslverr`` and have no effect, so that the staged data stays stable
 while the core reads it.
@@ -511,8 +532,9 @@ Requests that meet
        leaves after every decision released from that entry.
    * - ``MAP_SWAP`` against lookups
      - Descriptors that read the map after the swap use the new map. Installed
-       connections keep the engine stored in their entry, so a connection never
-       changes engine because of a swap.
+       connections keep the engine stored in their entry. Steered descriptors (non-TCP,
+       ``full`` and ``unvalidated``) take the new map's engine, so a steered connection
+       can change engine at a swap.
    * - ``MAP_WRITE`` against lookups
      - Only the shadow map is written, which no lookup reads.
    * - ``SLOT_ADVANCE`` or ``KEY_STAGE`` against outstanding cookies
@@ -523,15 +545,26 @@ Requests that meet
    * - ``CONTROL`` with ``enable`` cleared during traffic
      - ``desc_tready`` falls; descriptors already accepted complete.
    * - APB access against a core reset
-     - A command in flight is discarded and ``STATUS.aborted`` is set. Commands written
-       during a core reset complete with ``apb_pslverr``.
+     - The APB side takes ``rst_n`` through its synchronizer. A ``COMMAND`` or
+       ``CONTROL`` write whose first access cycle ends less than one ``pclk`` cycle after
+       ``rst_n`` falls is accepted, and one that ends one to two cycles after can be
+       accepted or refused with ``apb_pslverr``. Later writes are refused until
+       ``STATUS.core_reset`` reads clear, three to four ``pclk`` cycles after ``rst_n``
+       rises, and a write whose first access cycle ends in that window can also have
+       either outcome.
+       A command that was accepted and whose ``busy`` has not cleared when ``rst_n``
+       falls is discarded, with ``STATUS.aborted`` set.
 
 Resets
 ------
 
 Each reset is asserted asynchronously and released synchronously to its own clock.
-Each reset is also passed, through a two-flop synchronizer in each direction, to the
-crossing logic of the other clock, so both halves of every crossing are reset together.
+``rst_n`` also has a reset synchronizer on ``pclk``, which resets the APB half of the
+command handshake within three ``pclk`` cycles after ``rst_n`` falls and holds it until
+three to four cycles after ``rst_n`` rises, however short the reset. ``presetn`` reaches the
+core half through a two-flop synchronizer. The core half is reset by either reset and is
+released only after the APB half, so that a command that completed before a reset is
+never carried out again after it.
 
 .. list-table::
    :header-rows: 1
@@ -548,13 +581,18 @@ crossing logic of the other clock, so both halves of every crossing are reset to
        ingress stays disabled until software sets ``enable``. The APB registers keep their
        values; a command in flight is discarded.
    * - ``presetn`` alone
-     - APB registers are reset, a command in flight is discarded, and the core halves
-       of the crossings are reset. The core keeps running with its configuration.
+     - APB registers are reset, and the core half of the command handshake is reset. A
+       command in flight is carried out if the core took it before the reset reached
+       the core half, about three core cycles after ``presetn`` falls, and discarded
+       otherwise; its completion is not recorded either way. The core keeps running
+       with its configuration.
        ``apb_pready`` is low from the moment ``presetn`` falls.
    * - both
      - Both of the above.
 
-The minimum length of either reset is 40 ns, four periods of the 100 MHz clock, which
-covers both synchronizers and the longest handshake step. The first APB access may
+The minimum length of either reset is 40 ns, at every ``pclk`` up to 100 MHz. That is
+more than the three ``clk`` periods that the core's synchronizers need to see either
+reset, and the APB side holds each reset from its own synchronizer for at least one
+``pclk`` edge, so the crossing sets no lower bound on ``pclk``. The first APB access may
 start in the first ``pclk`` cycle after ``presetn`` is released. ``desc_tready`` rises
 no earlier than 258 cycles after ``rst_n`` is released and ``enable`` is written.

@@ -263,11 +263,23 @@ and ``core_ready`` held stable, through a two-flop synchronizer into the ``pclk`
 domain, where they are taken into the read registers with the synchronized
 acknowledgment as their enable.
 
-Each reset is synchronized into its own domain with asynchronous assertion, and into
-the other domain with both edges synchronized. The crossing registers of each domain are
-reset by either. The acknowledgment path is one register longer than the reset path,
-so a reset always reaches the other side before an acknowledgment of a command that it
-discarded. ``desc_tready``, ``dec_tvalid`` and ``pt_out_valid`` are gated by the core's
+Each reset is synchronized into its own domain with asynchronous assertion. ``rst_n``
+also has a reset synchronizer of its own on ``pclk`` (``u_core_reset_to_apb``), and
+``presetn`` reaches the core through a two-flop synchronizer. The synchronizer's
+output falls with ``rst_n`` without a clock, so the APB side reads it only through one
+register, ``core_up_in_apb``, which every APB register then samples at the same edge.
+The APB half of the handshake (request toggle, ``busy``, ``core_ready`` copy) is reset
+by either reset, from the second ``pclk`` edge after ``rst_n`` falls however short the
+reset. An acknowledgment that the core reset changes reaches the completion logic
+through ``u_ack_sync`` no earlier than that edge, and the reset takes precedence there.
+The core half (request and acknowledgment registers) is reset by either reset and stays
+in reset until the APB half has been released: ``core_rst_n`` covers the reset itself,
+the synchronizer's output, through ``u_core_up_to_core``, the time until the APB side
+has taken it, and ``core_up_in_apb``, through ``u_apb_release_to_core``, the APB half's
+own reset. The core half so never takes a request toggle left over from before a core
+reset. The request path is one
+register longer than the ``presetn`` crossing, so a ``presetn`` reaches the core half
+before the toggle that it clears. ``desc_tready``, ``dec_tvalid`` and ``pt_out_valid`` are gated by the core's
 reset synchronizer output, which falls with ``rst_n`` without waiting for a clock.
 
 Floorplan
@@ -400,9 +412,10 @@ Clocks
 
 The periods are written as 925.9 ps and 888.8 ps so that each is at or above its
 frequency. Setup uncertainty is 28.2 ps and hold 8.4 ps in both steps. The SRAM clock
-pins are on the register tree. Each SRAM has a buffer of its own beside the leaf buffer
-nearest its clock pin, driven from that buffer's input, so that it is clocked at the depth of
-the registers around it and adds its 25 fF to no register's leaf net. A leaf is a net that
+pins are on the register tree. Each SRAM has a buffer of its own, placed just above the
+SRAM at its clock pin and driven from the input of the leaf buffer nearest that pin, so
+that it is clocked at the depth of the registers around it and adds its 25 fF to no
+register's leaf net. A leaf is a net that
 drives registers; a net that drives only clock gates lies higher in the tree. The tree is
 built for 50 ps of sink slew at the slow corner, and the clock pins are held to 60 ps at the
 typical corner.
