@@ -61,16 +61,16 @@
     "plusargs": [
       "+test=workload",
       "+test=park",
-      "+test=full",
+      "+test=full,starve",
       "+test=backpressure",
-      "+test=bucket",
-      "+test=starve",
+      "+test=bucket,nontcp",
       "+test=alias",
       "+test=swap",
       "+test=close",
       "+test=control",
-      "+test=reset",
-      "+test=passthrough"
+      "+test=reset,passthrough",
+      "+test=core_reset +pclk_ns=20",
+      "+test=core_reset +pclk_ns=14.286"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1565,6 +1565,102 @@ def build_control(case):
     case.check_no_parks()
 
 
+# nontcp: a non-TCP descriptor of a bucket in the cycle after an RST, a FIN or an install
+# of that bucket, at timeout 0 and at timeout 2 with aged and with expired entries
+def build_nontcp(case):
+    population = case.population
+    setup(case, timeout=0)
+    case.warm_up(64)
+    case.drain()
+
+    chosen = set()
+
+    def prepare():
+        group = bucket_group(case, 4)
+        while (group[0].index.bank, group[0].index.bucket) in chosen:
+            group = bucket_group(case, 4)
+        index = group[0].index
+        chosen.add((index.bank, index.bucket))
+        stray = population.fresh(protocol=17, bank=index.bank, bucket=index.bucket)
+        return group, stray
+
+    def install(group):
+        for number, connection in enumerate(group[:3]):
+            decision = case.establish(connection, idle=0 if number == 0 else 1)
+            assert decision.installed and decision.way == number
+
+    def write_and_stray(kind, group, stray, idle):
+        third, fourth = group[2:]
+        if kind == "rst":
+            decision = case.send(third.data(rst=True), idle)
+            assert decision.hit and decision.closed
+        elif kind == "fin":
+            decision = case.send(third.data(fin=True), idle)
+            assert decision.hit and decision.closed
+        else:
+            decision = case.establish(fourth, idle)
+        written = decision.way
+        decision = case.send(stray.data())
+        assert decision.action == STEER and not (decision.hit or decision.installed)
+
+        # a lookup of the written way right behind the non-TCP descriptor
+        if kind == "rst":
+            assert case.send(third.data()).action == DROP
+        elif kind == "fin":
+            decision = case.send(third.data())
+            assert decision.hit and not decision.closed and decision.way == written
+        else:
+            decision = case.send(fourth.data())
+            assert decision.hit and decision.way == written
+
+    def check(group, kind):
+        case.drain()
+        for connection in group:
+            decision = case.send(connection.data())
+            assert decision.hit or (kind == "rst" and connection is group[2]) \
+                or (kind != "install" and connection is group[3])
+        case.drain()
+
+    kinds = ("rst", "fin", "install")
+    case.command(EPOCH_ADVANCE)
+
+    # timeout 0, the write two cycles after the last install
+    for kind in kinds:
+        group, stray = prepare()
+        install(group)
+        write_and_stray(kind, group, stray, idle=1)
+        check(group, kind)
+
+    # timeout 0, installs written before the write
+    prepared = [prepare() for _ in kinds]
+    for group, _ in prepared:
+        install(group)
+    case.drain()
+    for kind, (group, stray) in zip(kinds, prepared):
+        write_and_stray(kind, group, stray, idle=0)
+        check(group, kind)
+
+    # timeout 2: installs at epoch 2, writes at epoch 3 (aged) and at epoch 4 (expired)
+    case.control(1 | 2 << 8)
+    case.command(EPOCH_ADVANCE)
+    aged = [prepare() for _ in kinds]
+    expired = [prepare() for _ in kinds]
+    for group, _ in aged + expired:
+        install(group)
+    case.drain()
+    case.command(EPOCH_ADVANCE)
+    case.read(REG_TIME, 3 << 8, 0x1F00)
+    for kind, (group, stray) in zip(kinds, aged):
+        write_and_stray(kind, group, stray, idle=0)
+        check(group, kind)
+    case.command(EPOCH_ADVANCE)
+    case.read(REG_TIME, 4 << 8, 0x1F00)
+    for kind, (group, stray) in zip(kinds, expired):
+        write_and_stray(kind, group, stray, idle=0)
+        case.drain()
+    case.drain()
+
+
 CASES = {
     "workload": (build_workload, 1, 0xE000),
     "park": (build_park, 2, 0x0000),
@@ -1576,6 +1672,7 @@ CASES = {
     "swap": (build_swap, 8, 0x6000),
     "close": (build_close, 9, 0xA000),
     "control": (build_control, 10, 0xFFF0),
+    "nontcp": (build_nontcp, 11, 0x9000),
 }
 
 
