@@ -7,7 +7,8 @@ that was shown, its severity, the fix taken into the specification, and the test
 that covers it. Rows P1 to P6 come from a second reading of the plan. Rows S1 and up were
 found while the specification was written. Row C1 covers the clock gates added after RTL
 freeze, and was found while they were designed. Row F1 covers the outline of release 1.2, derived
-again from the gated netlist, and was found while that floorplan was built.
+again from the gated netlist, and was found while that floorplan was built. Row F2 covers the
+reset crossing of release 1.3, whose fault was shown by a test at the ports of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -179,3 +180,23 @@ again from the gated netlist, and was found while that floorplan was built.
      - first global route of the flow (``make congestion``: centre channel 57.6% of M3, no
        overflow); placed and routed timing of the park loop and the pass-through in the
        release run of release 1.2
+   * - F2
+     - A core reset of the minimum 40 ns at a ``pclk`` below about 75 MHz. The APB side saw
+       the core reset only through a two-flop synchronizer of ``core_rst_n``, and its half of
+       the command handshake was cleared up to three ``pclk`` periods after ``rst_n`` fell,
+       while the core half left reset two core cycles after the release. The core half then
+       took the request toggle of the last completed command and carried that command out
+       again on the fresh core (ingress opened with no ``CONTROL`` write, ``SLOT_ADVANCE``
+       counted twice). Below about 25 MHz the reset could fall between two ``pclk`` edges and
+       the APB side never saw it.
+     - high
+     - ``rst_n`` has a reset synchronizer of its own on ``pclk``, asserted at once, whose
+       output the APB registers read through one register, so that they all take the reset at
+       the same edge, whatever the reset's length. The core half is released only after the
+       APB half, through two two-flop synchronizers. The acknowledgment's extra register is no
+       longer needed and was removed. A first version without the register let one APB register
+       take the asynchronous fall at an edge and another not (a discarded command reported
+       complete, or a refused ``CONTROL`` write taking effect), which an independent reading of
+       the change showed by simulation with forced settling.
+     - bench runs ``core_reset`` at 50 and 70 MHz (each also at a fifth of that ``pclk``) and
+       ``reset``; crossing check of the sign-off command
