@@ -2,9 +2,11 @@
 
 import argparse
 import json
+import os
 import pathlib
 import re
 import shutil
+import signal
 import subprocess
 import sys
 
@@ -41,6 +43,9 @@ WITH_ENABLE = {"$dffe", "$adffe", "$aldffe", "$dffsre", "$sdffce"}
 ADD_ENABLE = {"$dff": "$dffe", "$adff": "$adffe", "$aldff": "$aldffe", "$dffsr": "$dffsre",
               "$sdff": "$sdffce", "$sdffe": "$sdffce"}
 ONE = "1"
+
+# where the sby files expect the mutated copies, relative to tb/formal
+MUTANT_FOLDER = "../../build/formal/mutants/"
 
 
 def sections(path):
@@ -195,11 +200,14 @@ def refresh_boxes(text):
     return re.sub(r"\(\* blackbox \*\)\s*module (\w+)\b.*?^endmodule", header, text, flags=re.S | re.M)
 
 
-def prepare(sby, task, work):
+def prepare(sby, task, work, mutants):
     parts = sections(PROOFS / sby)
     work.mkdir(parents=True)
     for dest, source in task_files(parts["files"], task):
-        shutil.copy(PROOFS / source, work / dest)
+        if source.startswith(MUTANT_FOLDER):
+            shutil.copy(mutants / source[len(MUTANT_FOLDER):], work / dest)
+        else:
+            shutil.copy(PROOFS / source, work / dest)
     (work / "gate_box.sv").write_text(GATE_BOX)
     for name, (anchor, nets) in HARNESS_NETS.items():
         harness = work / name
@@ -242,26 +250,50 @@ def main():
     parser = argparse.ArgumentParser(description="Run the survivor proofs of tb/formal with each clock gate modelled "
                                      "as the enable of the registers behind it.")
     parser.add_argument("--out", default=str(ROOT / "build/formal_gated"))
+    parser.add_argument("--mutants", help="folder for the mutated copies (default: build/formal/mutants, "
+                        "or OUT/mutants when --out is given)")
+    parser.add_argument("--only", nargs="*", metavar="SBY:TASK", help="run only these proofs")
+    parser.add_argument("--timeout", type=float, default=3600, help="seconds for each proof (default 3600)")
     args = parser.parse_args()
 
     out = pathlib.Path(args.out)
+    if args.mutants:
+        mutant_root = pathlib.Path(args.mutants)
+    elif out != ROOT / "build/formal_gated":
+        mutant_root = out / "mutants"
+    else:
+        mutant_root = ROOT / "build/formal/mutants"
     shutil.rmtree(out, ignore_errors=True)
     out.mkdir(parents=True)
 
+    runs = RUNS
+    if args.only:
+        runs = [run for run in RUNS if f"{run[0]}:{run[1]}" in args.only]
+        unknown = set(args.only) - {f"{run[0]}:{run[1]}" for run in RUNS}
+        if unknown:
+            sys.exit(f"no such proof: {', '.join(sorted(unknown))}")
+
     misses = 0
-    for sby, task, mutants, expected in RUNS:
+    for sby, task, mutants, expected in runs:
         for name, suffix in mutants:
-            command = [sys.executable, str(PROOFS / "mutants.py"), name, "--out", str(ROOT / "build/formal/mutants" / name)]
+            command = [sys.executable, str(PROOFS / "mutants.py"), name, "--out", str(mutant_root / name)]
             if suffix:
                 command += ["--suffix", suffix]
             subprocess.run(command, check=True)
         work = out / f"{pathlib.Path(sby).stem}_{task}"
-        moved = prepare(sby, task, work)
-        result = subprocess.run(["sby", "-f", "proof.sby", "-d", "run", task], cwd=work,
-                                capture_output=True, text=True, timeout=3600)
-        (work / "proof.log").write_text(result.stdout + result.stderr)
-        found = re.search(r"DONE \((\w+), rc=\d+\)", result.stdout)
-        status = found.group(1) if found else "ERROR"
+        moved = prepare(sby, task, work, mutant_root)
+        # a proof that runs out of time is a miss, and its solvers are stopped with it
+        process = subprocess.Popen(["sby", "-f", "proof.sby", "-d", "run", task], cwd=work, text=True,
+                                   stdout=subprocess.PIPE, stderr=subprocess.STDOUT, start_new_session=True)
+        try:
+            output, _ = process.communicate(timeout=args.timeout)
+            found = re.search(r"DONE \((\w+), rc=\d+\)", output)
+            status = found.group(1) if found else "ERROR"
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGTERM)
+            output, _ = process.communicate()
+            status = "TIMEOUT"
+        (work / "proof.log").write_text(output)
         if expected == "not PASS":
             good = status in ("FAIL", "UNKNOWN")
         else:
