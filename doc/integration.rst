@@ -229,10 +229,10 @@ In a chip-level run with the Liberty views and propagated clocks, OpenSTA adds t
 tree arcs, so the budgets apply from the clock edge at the block's pin plus the block's mean
 register clock arrival. With ideal clocks it takes the block's registers as clocked at the ideal
 edge, and the budgets apply as written. ``make views-readback`` on the A-step layout of release
-1.2 (release run of commit 65aa9e2) measured that arrival at SS (338.6 ps on ``clk``, 201.8 ps on
+1.3 (release run of commit 4166234) measured that arrival at SS (349.0 ps on ``clk``, 199.6 ps on
 ``pclk``), found every representative port within its budget in the views and in the netlist,
-and found the slow views up to 24.7 ps optimistic in setup and 27.2 ps in hold against the
-netlist, at the pass-through inputs (B-step 26.8 and 29.4 ps). Most of that gap is the
+and found the slow views up to 27.8 ps optimistic in setup and 29.0 ps in hold against the
+netlist, at the pass-through inputs (B-step 28.1 and 29.4 ps). Most of that gap is the
 driving cells, which the netlist's timing puts on every input, ``clk`` among them, and the views
 leave to the chip; with the same port conditions on both the two agree within about 15 ps. A
 chip-level run must give the block's inputs the drivers that the chip has, and keep that

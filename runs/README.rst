@@ -301,6 +301,28 @@ estimate.
      - 0 (DRC and LVS pass)
      - A-step 77,391 cells
 
+   * - ``make final views eco-final views-b`` in the development build of 8a651fb (first repair
+       of the reset crossing, ``release_1_3.rst``)
+     - both steps to GDS; sign-off ``--only crossings,rtl,slack`` on the A-step passed
+     - flow: +16.6 after the A-step ECO (-21.7 at the route, before hold removal); B-step
+       ECO +5.1 in 2 rounds, 1,916 instances touched (2.39%)
+     - 0
+     - +12.6 (flow, FF)
+     - not read
+     - not read
+     - not read; superseded by 8c96553
+
+   * - ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of 4166234: the release run of
+       1.3 (``release_1_3.rst``); the final DEFs are byte-equal to the development build of
+       7b0a3f0
+     - A-step and B-step SIGNOFF PASS; own checks pass
+     - sign-off: A +28.0, B +16.2 (func, SS)
+     - 0
+     - A +13.7, B +13.7 (func, FF)
+     - 0; centre channel 58.9% of M3
+     - 0 (DRC and LVS pass)
+     - A-step 76,360 cells
+
 Area is the layout tool's design area (standard cells and macros, without fill). The route runs
 are recorded in ``route_pin_edges.rst``, the port buffers and scan-clock constraints in
 ``port_buffers_scan_hold.rst``, and the whole run on them in ``signoff_whole_b.rst``; the slew
