@@ -14,7 +14,19 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 PROOFS = ROOT / "tb/formal"
 
 sys.path.insert(0, str(PROOFS))
-from prove import RUNS  # noqa: E402
+from prove import RUNS as LOCKED_RUNS  # noqa: E402
+
+# proofs of the survivors of the mutant draw on the RTL of release 1.3; their mutants are written
+# by tb/formal/mutants_1_3.py, which adds them to those of tb/formal/mutants.py
+RUNS = LOCKED_RUNS + [
+    ("credit_age.sby", "age_row", [("age_row", "")], "PASS"),
+    ("queue_lemma.sby", "original", [], "PASS"),
+    ("queue_lemma.sby", "queue_word", [("queue_word", "")], "PASS"),
+    ("queue_lemma.sby", "age_held", [("age_row_held", "")], "not PASS"),
+    ("queue.sby", "original", [], "PASS"),
+    ("queue.sby", "queue_word", [("queue_word", "")], "PASS"),
+    ("queue.sby", "loose_credit", [("queue_credit_one", "")], "not PASS"),
+]
 
 GATE_BOX = """(* blackbox *)
 module slb_clock_gate (
@@ -276,7 +288,7 @@ def main():
     misses = 0
     for sby, task, mutants, expected in runs:
         for name, suffix in mutants:
-            command = [sys.executable, str(PROOFS / "mutants.py"), name, "--out", str(mutant_root / name)]
+            command = [sys.executable, str(PROOFS / "mutants_1_3.py"), name, "--out", str(mutant_root / name)]
             if suffix:
                 command += ["--suffix", suffix]
             subprocess.run(command, check=True)
