@@ -93,3 +93,9 @@ expression but not the slot of mutant 90, so that the proof covers exactly that 
   slots in a way that reaches an output.
 
 The testbench is locked, so none of the three has a new test.
+
+The reasoning on 28 and 99 above is wrong in part. On the RTL of release 1.3 the same two changes
+survive as mutants 28 and 98: mutant 28's slot, read from the check's mutated netlist, is 14,
+and a proof shows it equivalent; slot 13 is never loaded, because at most 12 slots are held
+(an argument whose proof ended undecided). Both are in the testbench README, section Surviving
+mutants.
