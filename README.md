@@ -196,8 +196,7 @@ writes, and the flow through global placement: synthesis, floorplan, placement w
 scan stitching, an equivalence proof of the placed netlist against the RTL, the early
 sign-off of the constraints and taps, the floorplan check, and the own checks that apply
 at placement (scan shift, reset, SLVT share), each also shown to fail on its bad input. It
-took 7 minutes on a clean checkout of commit 7a78184 with an empty `HOME`, and 9 minutes on one of
-01934be.
+took 8 minutes on a clean checkout of commit 45aaa24 with an empty `HOME`.
 `.ci/run` first checks the machine's own tools (the sign-off command and those listed in
 `tools/commands.txt`), installs missing Debian packages with apt-get and pytest with pip.
 
