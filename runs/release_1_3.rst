@@ -296,6 +296,15 @@ than in 1.2 except the power, which is within 0.03 mW of 1.2's.
 Not run
 -------
 
-The release run was not repeated on a second clean checkout. ``make hold-removal-bad`` and
-``make formal-survivors`` were not run on the release layout and RTL; the survivor proofs were
-run one by one on the RTL of 4166234 (testbench README, section Surviving mutants).
+The release run was not repeated on a second clean checkout. ``make formal-survivors`` was not
+run as a whole; the survivor proofs were run one by one on the RTL of 4166234 (testbench README,
+section Surviving mutants), and the queue proof of mutant 98 ended undecided.
+
+``make hold-removal-bad`` on the release layout (in the release run's build folder, after the
+run) forced out 20 buffers that the selection keeps, with 3.7 ps of spare at most, and put back
+19 of them; 59 ends had fallen under their margin. The twentieth left no end under the margin
+in any of the six scenes after the reroute, so the check fails its expectation of 20, as it did
+on the layout of 1.2::
+
+   round 1: 59 ends newly under their margin or worse, 19 buffers to put back, 0 ends not traced to a buffer
+   forced out and put back: 19 of 20

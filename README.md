@@ -71,9 +71,9 @@ Open in 1.3, and listed below or in the run records:
   then adds 951 (`runs/hold_removal.rst`);
 - power without the SRAMs: 24.50 and 25.45 mW against 23.67 and 24.59 mW, a target of release
   1.2, mostly the larger clock tree and the hold buffers on the pass-through inputs;
-- `make hold-removal-bad` was last run on the layout of 1.2, where it put back 19 of the 20
-  buffers that it forces out and failed its expectation of 20 (`runs/release_1_2.rst`); it was
-  not run on the layout of 1.3;
+- `make hold-removal-bad` puts back 19 of the 20 buffers that it forces out on the layout of
+  1.3, as on that of 1.2, and fails its expectation of 20: after the reroute the twentieth
+  leaves no end under the margin in any of the six scenes (`runs/release_1_3.rst`);
 - the route that guides the detailed router reads 1,339 tracks of overflow, summed over the
   regions of its congestion report (1.2: 1,644), most of it at the pin edges of the channels;
   the detailed route ends with no violation;
