@@ -71,7 +71,7 @@ Open in 1.3, and listed below or in the run records:
   then adds 951 (`runs/hold_removal.rst`);
 - power without the SRAMs: 24.50 and 25.45 mW against 23.67 and 24.59 mW, a target of release
   1.2. Against 1.1 the clock tree takes 0.33 mW more, hold repair 0.27 mW, registers 0.20 mW
-  and setup buffering 0.16 mW (`runs/release_1_3.rst`);
+  and setup buffering 0.16 mW (`runs/release_1_2.rst`, `runs/release_1_3.rst`);
 - `make hold-removal-bad` puts back 19 of the 20 buffers that it forces out on the layout of
   1.3, as on that of 1.2, and fails its expectation of 20: after the reroute the twentieth
   leaves no end under the margin in any of the six scenes (`runs/release_1_3.rst`);
