@@ -552,8 +552,10 @@ Requests that meet
        ``STATUS.core_reset`` reads clear, three to four ``pclk`` cycles after ``rst_n``
        rises, and a write whose first access cycle ends in that window can also have
        either outcome.
-       A command that was accepted and whose ``busy`` has not cleared when ``rst_n``
-       falls is discarded, with ``STATUS.aborted`` set.
+       A command that was accepted and whose ``busy`` is still set at the first ``pclk``
+       edge after ``rst_n`` falls (at the second, where the synchronizer resolves late) is
+       discarded, with ``STATUS.aborted`` set; one that completes at that edge keeps its
+       completion.
 
 Resets
 ------
