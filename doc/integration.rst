@@ -173,12 +173,11 @@ tree delay.
 must be held low for at least 40 ns, at any ``pclk`` up to 100 MHz, and each is released
 through a two-flop reset synchronizer in its own domain. ``rst_n`` has a second reset
 synchronizer on ``pclk`` for the APB half of the command handshake, and the core half is
-released only after the APB half, so that a core reset of any length discards the command in
-flight and carries out none that was written before it. ``desc_tready``, ``dec_tvalid`` and
-``pt_out_valid`` are low from the moment ``rst_n`` falls, and ``apb_pready`` from the moment
-``presetn`` falls. After ``rst_n`` is released the table is swept for 256 cycles, and
-``desc_tready`` rises no earlier than 258 cycles after the release and the write of
-``CONTROL.enable``.
+released only after the APB half, so that no command written before a core reset is carried
+out after it. ``desc_tready``, ``dec_tvalid`` and ``pt_out_valid`` are low from the moment
+``rst_n`` falls, and ``apb_pready`` from the moment ``presetn`` falls. After ``rst_n`` is
+released the table is swept for 256 cycles, and ``desc_tready`` rises no earlier than 258
+cycles after the release and the write of ``CONTROL.enable``.
 
 Port budgets
 ------------

@@ -580,8 +580,9 @@ never carried out again after it.
        are reset. ``desc_tready``, ``dec_tvalid`` and ``pt_out_valid`` are low from the
        moment ``rst_n`` falls. Decisions in flight are lost. After release, the table is
        swept to free entries in 256 cycles, during which ``desc_tready`` stays low, and
-       ingress stays disabled until software sets ``enable``. The APB registers keep their
-       values; a command in flight is discarded.
+       ingress stays disabled until software sets ``enable``. The APB registers other
+       than ``STATUS`` keep their values. A command in flight is discarded or completes
+       as given under Requests that meet.
    * - ``presetn`` alone
      - APB registers are reset, and the core half of the command handshake is reset. A
        command in flight is carried out if the core took it before the reset reached
