@@ -99,3 +99,38 @@ survive as mutants 28 and 98: mutant 28's slot, read from the check's mutated ne
 and a proof shows it equivalent; slot 13 is never loaded, because at most 12 slots are held
 (an argument whose proof ended undecided). Both are in the testbench README, section Surviving
 mutants.
+
+The queue proof of mutant 98
+----------------------------
+
+On the RTL of 1.3, ``queue.sby`` stated the slot 13 claim straight from the credit bound and the
+invariants of ``queue_lemma.sby``. Its induction step had no result after 14 minutes with z3,
+nor after 1,500 s with ``abc pdr`` (frame 18), so ``make formal-survivors`` failed. The argument
+reaches three cycles back, to the cycle in which s2 was empty and every channel drained, so an
+induction over two states is not expected to close. With the credit bound assumed, runs at depth
+3 and 4 with z3 (28 minutes) and with yices (14 minutes) and one with ``abc pdr`` (28 minutes)
+were stopped without a result; at depth 4, z3 was still on the window of three states.
+
+The argument was split into steps that each need one cycle. ``queue.sby`` now proves that an
+empty s3 comes with a kept slot or an occupancy (held slots plus the in-flight count) of at most
+13, that an empty s4 comes with an occupancy of at most 13, and from these that slot 13 is never
+loaded. With the age order assumed in place of the drain step, this had no result after 8
+minutes; with the drain step assumed, it passed in about two minutes. The drain step itself,
+that a cycle without a read drains a waiting slot, is a claim about one state, but stated as
+such it had no result after 10 minutes with z3, nor after 3 with yices or ``abc pdr``, since
+refuting it needs a least element of the age order. ``drain.sby`` names that element by pairwise
+comparison in four rounds and proves that each channel drains it.
+
+From ``make formal-survivors`` on the RTL of 4166234 (testbench README, section Surviving
+mutants, for the table):
+
+.. code-block:: text
+
+   ok   drain.sby original: PASS, expected PASS, 320 register cells behind gates
+   ok   drain.sby drain_youngest: FAIL, expected not PASS, 320 register cells behind gates
+   ok   queue.sby original: PASS, expected PASS, 856 register cells behind gates
+   ok   queue.sby queue_word: PASS, expected PASS, 856 register cells behind gates
+   ok   queue.sby loose_credit: UNKNOWN, expected not PASS, 856 register cells behind gates
+
+All 15 proofs gave their expected results and the target ended with status 0 after 1,476 s.
+Mutant 98 is proved equivalent; mutant 19 stays the only survivor without a proof or test.

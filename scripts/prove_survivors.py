@@ -23,6 +23,8 @@ RUNS = LOCKED_RUNS + [
     ("queue_lemma.sby", "original", [], "PASS"),
     ("queue_lemma.sby", "queue_word", [("queue_word", "")], "PASS"),
     ("queue_lemma.sby", "age_held", [("age_row_held", "")], "not PASS"),
+    ("drain.sby", "original", [], "PASS"),
+    ("drain.sby", "drain_youngest", [("drain_youngest", "")], "not PASS"),
     ("queue.sby", "original", [], "PASS"),
     ("queue.sby", "queue_word", [("queue_word", "")], "PASS"),
     ("queue.sby", "loose_credit", [("queue_credit_one", "")], "not PASS"),

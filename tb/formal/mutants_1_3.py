@@ -33,6 +33,13 @@ mutants.MUTANTS.update({
         "older[i][j] <= ~free_onehot[i] & (older[i][j] | free_onehot[j]);",
         "older[i][j] <= ~free_onehot[i] & ((i == 2 && j == 1) ? 1'b1 : (older[i][j] | free_onehot[j]));",
     ),
+    # not a survivor: each channel drains its youngest eligible slot, which the drain proof must
+    # not pass
+    "drain_youngest": (
+        "rtl/slb_install.sv",
+        "assign channel_select[c][i] = channel_eligible[i] & ~|(channel_eligible & older_column);",
+        "assign channel_select[c][i] = channel_eligible[i] & ~|(channel_eligible & older[i]);",
+    ),
 })
 
 if __name__ == "__main__":

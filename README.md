@@ -79,8 +79,7 @@ Open in 1.3, and listed below or in the run records:
   regions of its congestion report (1.2: 1,644), most of it at the pin edges of the channels;
   the detailed route ends with no violation;
 - the sign-off command's mutant check scores 90% and 90% in control logic. Of its five
-  survivors, three are proved equivalent, mutant 98 (write-queue slot 13 never loads) is argued
-  equivalent but its proof ended undecided, and mutant 19 (bit 28 of a held counter) needs 2^28
+  survivors, four are proved equivalent, and mutant 19 (bit 28 of a held counter) needs 2^28
   installs, out of a simulation's reach (`tb/README.rst`, section Surviving mutants). Mutant 10,
   which the check proves equivalent, is the margin of `u_apb_release_to_core` against a
   synchronizer that resolves a cycle late, which no simulation or proof here models;
@@ -216,7 +215,7 @@ views back into an empty top and static timing (`runs/views_readback.rst`).
 `make model` runs the Murphi protocol models and `make formal-survivors` the proofs that the
 surviving mutants are equivalent to the design, both outside CI, with each clock gate modelled as
 the enable of its registers (`runs/survivor_proofs.rst`, and `tb/README.rst` for the survivors
-of the RTL of 1.3, one of whose proofs ends undecided, so the target fails). `make cases` regenerates the test cases.
+of the RTL of 1.3). `make cases` regenerates the test cases.
 `scripts/power_breakdown.py` splits the sign-off run's power by kind and unit
 (`runs/power_breakdown.rst`), and `make hold-trace` traces every hold chain of the routed A-step
 to its endpoint and clock skew (`runs/hold_trace.rst`). `make hold-removal` takes the hold
