@@ -84,7 +84,7 @@ Open in 1.3, and listed below or in the run records:
   which the check proves equivalent, is the margin of `u_apb_release_to_core` against a
   synchronizer that resolves a cycle late, which no simulation or proof here models;
 - the testbench judges the busy bound only through back-to-back polling, one read every three
-  `pclk` cycles, and compares registers after `presetn` only in the `reset` run (`tb/README.rst`);
+  `pclk` cycles (`tb/README.rst`);
 - the read-ahead records of the park store keep their exact gate enables (`clock_gating.rst`);
 - the slow Liberty views read the port slacks up to 28.1 ps (setup) and 29.4 ps (hold) better
   than the netlist with its SPEF (`make views-readback` on the B-step of the release run of
