@@ -323,6 +323,17 @@ estimate.
      - 0 (DRC and LVS pass)
      - A-step 76,360 cells
 
+   * - ``make signoff`` on a clean checkout of 88e6b35, alone on the machine: the repeat of the
+       release run of 1.3, with the same RTL, constraints and flow and the testbench of 88e6b35
+       (``release_1_3.rst``); the final DEFs are byte-equal to the release run's
+     - A-step and B-step SIGNOFF PASS, record check 27 of 27 on each; own checks pass
+     - sign-off: A +28.0, B +16.2 (func, SS)
+     - 0
+     - A +13.7, B +13.7 (func, FF)
+     - 0; centre channel 58.9% of M3
+     - 0 (DRC and LVS pass)
+     - A-step 76,360 cells
+
 Area is the layout tool's design area (standard cells and macros, without fill). The route runs
 are recorded in ``route_pin_edges.rst``, the port buffers and scan-clock constraints in
 ``port_buffers_scan_hold.rst``, and the whole run on them in ``signoff_whole_b.rst``; the slew

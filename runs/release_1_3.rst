@@ -93,6 +93,21 @@ cycle late. Of the five survivors, 25, 28 and 90 are proved equivalent, 98 is ar
 with its proof undecided, and 19 needs 2^28 installs (testbench README, section Surviving
 mutants).
 
+The repeat
+----------
+
+``make signoff`` without ``--record`` on a clean checkout of 88e6b35, alone on the machine, gave
+the same verdicts: ``SIGNOFF PASS daetra_slb`` (28 passed) and ``SIGNOFF PASS daetra_slb_b`` (29
+passed), the record check of each comparing 27 figures with ``runs/signoff.csv`` within 2%
+(``PASS record 27 of 27 items passed`` on each), every own check passed with the same lines as
+the release run, and make ended with status 0 after 7,909 s. 88e6b35 has the RTL, constraints
+and flow of 4166234. Its testbench adds the count of judged busy reads and the register
+comparisons after the ``presetn`` of ``passthrough`` and ``core_reset``, so the gate-level and
+mutant checks ran on that testbench. The final DEFs of both steps and the A-step SPEF are
+byte-equal to the release run's. Of the 124 (A-step) and 129 (B-step) figures of the sign-off
+reports, all are equal but two on each: ``bench_max_cycles`` (425,041 to 425,527, from the
+added register reads of ``core_reset``) and ``rtl_simulation_s``, a run time.
+
 Before and after
 ----------------
 
@@ -296,9 +311,10 @@ than in 1.2 except the power, which is within 0.03 mW of 1.2's.
 Not run
 -------
 
-The release run was not repeated on a second clean checkout. ``make formal-survivors`` was not
-run as a whole; the survivor proofs were run one by one on the RTL of 4166234 (testbench README,
-section Surviving mutants), and the queue proof of mutant 98 ended undecided.
+In the release run, ``make formal-survivors`` was not run as a whole; the survivor proofs were
+run one by one on the RTL of 4166234, and the queue proof of mutant 98 ended undecided. It was
+later split into one-cycle steps, and the whole target passed on the same RTL
+(``survivor_proofs.rst``, section The queue proof of mutant 98).
 
 ``make hold-removal-bad`` on the release layout (in the release run's build folder, after the
 run) forced out 20 buffers that the selection keeps, with 3.7 ps of spare at most, and put back

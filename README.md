@@ -20,7 +20,10 @@ layout, which `make final` also draws.
 on the B-step (28 passed), every own check passed on both layouts, and make ended with status 0
 (`runs/release_1_3.rst`). The run's record is committed in d1cecb0, the release commit. The lock
 check had no locked copy to compare in that checkout; run on the landing commit beside one, it
-passes on both configurations. The release run was not repeated. `signoff/pending` is empty.
+passes on both configurations. `make signoff` on a clean checkout of 88e6b35, which has the same
+RTL, constraints and flow with a testbench that checks more, repeated the verdicts (28 and 29
+checks passed, the record check comparing 27 figures of each step within 2%), with byte-equal
+final layouts, in 7,909 s. `signoff/pending` is empty.
 Three targets that release 1.2 set against release 1.1 are still missed, with their causes
 below: the routed cell count, the hold cell count and the power without the SRAMs.
 
@@ -31,7 +34,7 @@ below: the routed cell count, the hold cell count and the power without the SRAM
 | 1.0 | `make signoff` on a clean checkout of 47b5e3a; released at 6fa83a8 | `SIGNOFF PASS` on both steps | `runs/signoff_whole_i.rst` |
 | 1.1 | `make signoff` on a clean checkout of dbd8142; released at 60eb62a, repeated on a clean checkout of 60eb62a | `SIGNOFF PASS` on both steps, record check passed in the repeat | `runs/release_1_1.rst` |
 | 1.2 | `make signoff` on a clean checkout of 65aa9e2; released at b06877f, repeated on a clean checkout of b06877f | `SIGNOFF PASS` on both steps, record check passed in the repeat | `runs/release_1_2.rst` |
-| 1.3 | `make signoff` on a clean checkout of 4166234; released at d1cecb0 | `SIGNOFF PASS` on both steps | `runs/release_1_3.rst` |
+| 1.3 | `make signoff` on a clean checkout of 4166234; released at d1cecb0, repeated on a clean checkout of 88e6b35 | `SIGNOFF PASS` on both steps, record check passed in the repeat | `runs/release_1_3.rst` |
 
 Each release rebuilds from its own commit with `make signoff`; a checkout of 6fa83a8 still
 builds release 1.0, one of 60eb62a release 1.1, one of b06877f release 1.2, and one of d1cecb0
